@@ -2,12 +2,13 @@
 # backend.mk : clock trees, routing, final layout and hand-off views
 # ==============================================================================
 
-.PHONY: cts route final views
+.PHONY: cts global_route route eco final views
 
 PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 VIEWS      := $(FLOW_BUILD)/views
+ROUTE_THREADS := 12
 
 # ==============================================================================
 # Stage inputs
@@ -17,16 +18,23 @@ BACKEND_SETTINGS := flow/settings/cts.tcl flow/settings/route.tcl
 
 cts_inputs   := $(FLOW_BUILD)/place.odb $(COMMON) flow/settings/place.tcl flow/settings/cts.tcl \
                 flow/cts.tcl flow/report_clocks.tcl
-route_inputs := $(FLOW_BUILD)/cts.odb $(COMMON) flow/settings/place.tcl $(BACKEND_SETTINGS) \
-                flow/route.tcl
-final_inputs := $(FLOW_BUILD)/route.odb $(COMMON) $(BACKEND_SETTINGS) flow/final.tcl \
+global_route_inputs := $(FLOW_BUILD)/cts.odb $(COMMON) flow/settings/place.tcl $(BACKEND_SETTINGS) \
+                flow/global_route.tcl flow/backend_common.tcl
+route_inputs := $(FLOW_BUILD)/route_global.odb $(COMMON) $(BACKEND_SETTINGS) flow/route.tcl \
+                flow/backend_common.tcl
+eco_inputs   := $(FLOW_BUILD)/route.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/place.tcl \
+                flow/settings/eco.tcl flow/eco.tcl \
+                flow/backend_common.tcl
+final_inputs := $(FLOW_BUILD)/eco.odb $(COMMON) $(BACKEND_SETTINGS) flow/final.tcl \
                 flow/report_clocks.tcl
 views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds \
                 $(COMMON) $(BACKEND_SETTINGS) flow/views.tcl $(wildcard constraints/*.sdc)
 
 $(STAMPS)/cts.hash: $(FLOW_BUILD)/place.odb
-$(STAMPS)/route.hash: $(FLOW_BUILD)/cts.odb
-$(STAMPS)/final.hash: $(FLOW_BUILD)/route.odb
+$(STAMPS)/global_route.hash: $(FLOW_BUILD)/cts.odb
+$(STAMPS)/route.hash: $(FLOW_BUILD)/route_global.odb
+$(STAMPS)/eco.hash: $(FLOW_BUILD)/route.odb
+$(STAMPS)/final.hash: $(FLOW_BUILD)/eco.odb
 $(STAMPS)/views.hash: $(FLOW_BUILD)/final.odb
 
 # Runs one OpenROAD stage script with its log, run time and peak memory
@@ -34,7 +42,8 @@ define backend_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "== $(1)"
 	@if ! /usr/bin/time -f "$(1) %e s %M kB" -o $(REPORTS)/$(1).resources \
-	  $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
+	  $(if $(2),env FLOW_THREADS=$(2) openroad -exit -no_init -threads $(2),$(OPENROAD)) flow/$(1).tcl \
+	  > $(LOGS)/$(1).log 2>&1; then \
 	  grep -E "ERROR|Error" $(LOGS)/$(1).log | head -20; exit 1; \
 	fi
 endef
@@ -44,15 +53,25 @@ endef
 # ==============================================================================
 
 cts: $(FLOW_BUILD)/cts.odb
+global_route: $(FLOW_BUILD)/route_global.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 views: $(STAMPS)/views.done
 
 $(FLOW_BUILD)/cts.odb: $(STAMPS)/cts.hash
 	$(call backend_stage,cts)
 
+$(FLOW_BUILD)/route_global.odb: $(STAMPS)/global_route.hash
+	$(call backend_stage,global_route)
+
+# Detailed routing runs on more threads than the other stages: it is the
+# longest stage. Its result depends on the thread count, which is pinned.
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route.hash
-	$(call backend_stage,route)
+	$(call backend_stage,route,$(ROUTE_THREADS))
+
+$(FLOW_BUILD)/eco.odb: $(STAMPS)/eco.hash
+	$(call backend_stage,eco,$(ROUTE_THREADS))
 
 # ==============================================================================
 # Final layout

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $settings_dir/route.tcl
 
-open_stage route
+open_stage eco
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

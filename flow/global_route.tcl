@@ -1,0 +1,82 @@
+# ==============================================================================
+# global_route.tcl : global route, repair on its parasitics and antenna check
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source $settings_dir/route.tcl
+source $flow_dir/backend_common.tcl
+
+open_stage cts
+set block [ord::get_db_block]
+
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $cts_clock_layers
+set_wire_rc -clock -layer $cts_wire_layer
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival of the built tree. The constraints
+# are read again once the clock nets have parasitics, since a mean taken
+# without wires picks a reference register far from the real mean.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A few hundred overflow edges were left on M6 after the first global routes
+# and did not clear in 20 more passes of 80 s each, so the overflow is kept,
+# written to the congestion report, and left to the detailed router, whose
+# DRC count then judges the result.
+pin_access
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
+  -congestion_report_file $report_dir/route_congestion.rpt -verbose
+save_stage route_grt
+estimate_parasitics -global_routing
+
+report_stage_timing route_global.txt
+
+# ==============================================================================
+# Repair on global-route parasitics
+# ==============================================================================
+
+# Hold is repaired after the tree and left to an ECO on the routed database
+# from here. Hold repair on global-route parasitics made no step in 20
+# minutes on 2,811 endpoints, and switching to placement estimates for it
+# made the incremental global route below crash (signal 11 in addDirtyNet).
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct \
+  -max_iterations $repair_iterations -skip_last_gasp
+
+# Cells that repair added or resized are legalized, and only their nets are
+# routed again.
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage_timing route_repair.txt
+
+set placement_errors [check_placement -verbose -report_file_name $report_dir/route_check.rpt]
+if { $placement_errors > 0 } {
+  error "check_placement found $placement_errors violations after repair"
+}
+
+# ==============================================================================
+# Antennas
+# ==============================================================================
+
+# The ASAP7 technology LEF states no antenna rules and the kit has no diode
+# cell, so there is nothing to repair. The check still runs, and any finding
+# stops the stage.
+set antenna_nets [check_antennas -report_file $report_dir/route_antenna_global.rpt]
+if { $antenna_nets > 0 } {
+  error "$antenna_nets nets break antenna rules and the kit has no diode to repair them"
+}
+
+save_stage route_global

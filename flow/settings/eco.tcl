@@ -1,0 +1,12 @@
+# ==============================================================================
+# eco.tcl : repair on the routed database
+# ==============================================================================
+
+# Setup is repaired to the sign-off's slack of zero. Hold keeps a margin for
+# the difference between the flow's extraction and the sign-off's, which read
+# within a few picoseconds of each other on hold paths.
+set eco_setup_margin     0.0
+set eco_hold_margin      5.0
+set eco_hold_buffer_pct  10
+set eco_repair_tns_pct   100
+set eco_iterations       1500

@@ -97,7 +97,9 @@ target check.
 | `make synth` | Synthesised netlist, `build/flow/synth.v` |
 | `make place` | Floorplan, power grid, scan-flop swap and placement |
 | `make cts` | Clock trees and repair after them |
-| `make route` | Global and detailed routing |
+| `make global_route` | Global route and setup repair on its parasitics |
+| `make route` | Detailed route (12 threads) |
+| `make eco` | Repair on extracted parasitics of the routed database; changed nets routed again |
 | `make final` | Fill, final database, SPEF and GDS |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make signoff` | The whole flow from a clean checkout, `signoff run` in full and the own checks |
