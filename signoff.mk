@@ -6,6 +6,7 @@ SIGNOFF_CONFIG ?= signoff/dryas_msf.toml
 SIGNOFF_OUT    := build/signoff/full
 OWN_RESULTS    := build/signoff/own_checks.txt
 CHECK_THREADS  ?= 2
+SIGNOFF_ARGS   ?=
 ODB            ?= $(FLOW_BUILD)/final.odb
 
 .PHONY: signoff signoff-command own-checks own-checks-faults
@@ -29,7 +30,7 @@ signoff: final views
 
 signoff-command:
 	@mkdir -p build/signoff
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 | tee build/signoff/full.log; \
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
 	verdict=$$(tail -n 1 build/signoff/full.log); \
 	case "$$verdict" in \
 	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) exit 0 ;; \

@@ -96,8 +96,20 @@ timing after the incremental global route that follows the repair read
 saved database (``route_global.odb``) read on placement estimates gives
 -84.8 ps of setup, worst from ``scan_in[14]`` to the first flop of a
 clu_clk chain, a path that exists in the flow's timing only because the
-flow lifts the case analysis on ``scan_en``. The jump to -408.5 ps has not
-been diagnosed, and detailed routing has not been run.
+flow lifts the case analysis on ``scan_en``.
+
+A later session read ``route_global.odb`` on its global-route parasitics
+(diagnostic script, four threads) and found the -408.5 ps path: from
+``u_ahb.data_addr[8]_reg`` through a placement buffer (``place25837``,
+BUFx3) that drives one OR5x1 input over a net of 55.6 fF. That net alone
+costs 315.6 ps of wire delay and reaches the gate with a slew of 941 ps,
+and the OR5x1 then takes 287 ps. The net was routed again by the
+incremental global route after the repair, which left the slew unrepaired,
+since ``repair_design`` ran before the repair and not after the incremental
+route. The routed-database ECO stage repairs slew and capacitance first for
+this reason. Hold at FF on the same parasitics is worst (-78.8 ps) on scan
+shift paths, a flop's QN into the next flop's SI across branches of the
+fab_clk tree whose arrivals differ by 112 ps at FF.
 
 4. Not checked
 ==============

@@ -5,6 +5,10 @@
 include = "signoff/dryas_msf.limits.toml"
 design  = "design.json"
 
+# The flat block holds about 150,000 cells after the tree and repair, about
+# three times the planned size, so every tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb   = "build/flow/final.odb"
