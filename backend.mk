@@ -10,6 +10,11 @@ PLATFORM   := $(FLOW_HOME)/platforms/asap7
 VIEWS      := $(FLOW_BUILD)/views
 ROUTE_THREADS := 12
 
+# The final stage reads the ECO database, or the detailed route's with
+# FINAL_FROM=route
+FINAL_FROM ?= eco
+export FLOW_FINAL_FROM := $(FINAL_FROM)
+
 # ==============================================================================
 # Stage inputs
 # ==============================================================================
@@ -25,7 +30,7 @@ route_inputs := $(FLOW_BUILD)/route_global.odb $(COMMON) $(BACKEND_SETTINGS) flo
 eco_inputs   := $(FLOW_BUILD)/route.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/place.tcl \
                 flow/settings/eco.tcl flow/eco.tcl \
                 flow/backend_common.tcl
-final_inputs := $(FLOW_BUILD)/eco.odb $(COMMON) $(BACKEND_SETTINGS) flow/final.tcl \
+final_inputs := $(FLOW_BUILD)/$(FINAL_FROM).odb $(COMMON) $(BACKEND_SETTINGS) flow/final.tcl \
                 flow/report_clocks.tcl
 views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds \
                 $(COMMON) $(BACKEND_SETTINGS) flow/views.tcl $(wildcard constraints/*.sdc)
@@ -34,7 +39,7 @@ $(STAMPS)/cts.hash: $(FLOW_BUILD)/place.odb
 $(STAMPS)/global_route.hash: $(FLOW_BUILD)/cts.odb
 $(STAMPS)/route.hash: $(FLOW_BUILD)/route_global.odb
 $(STAMPS)/eco.hash: $(FLOW_BUILD)/route.odb
-$(STAMPS)/final.hash: $(FLOW_BUILD)/eco.odb
+$(STAMPS)/final.hash: $(FLOW_BUILD)/$(FINAL_FROM).odb
 $(STAMPS)/views.hash: $(FLOW_BUILD)/final.odb
 
 # Runs one OpenROAD stage script with its log, run time and peak memory

@@ -5,7 +5,13 @@
 source [file join [file dirname [info script]] common.tcl]
 source $settings_dir/route.tcl
 
-open_stage eco
+# The ECO database, or the detailed route's where the flow is run without
+# the ECO stage
+set final_from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "eco"}]
+if { $final_from ni {eco route} } {
+  error "FLOW_FINAL_FROM must be eco or route, not $final_from"
+}
+open_stage $final_from
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
