@@ -25,10 +25,11 @@ cts_inputs   := $(FLOW_BUILD)/place.odb $(COMMON) flow/settings/place.tcl flow/s
                 flow/cts.tcl flow/report_clocks.tcl
 global_route_inputs := $(FLOW_BUILD)/cts.odb $(COMMON) flow/settings/place.tcl $(BACKEND_SETTINGS) \
                 flow/global_route.tcl flow/backend_common.tcl
-route_inputs := $(FLOW_BUILD)/route_global.odb $(COMMON) $(BACKEND_SETTINGS) flow/route.tcl \
+route_inputs := $(FLOW_BUILD)/route_global.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/droute.tcl \
+                flow/route.tcl \
                 flow/backend_common.tcl
 eco_inputs   := $(FLOW_BUILD)/route.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/place.tcl \
-                flow/settings/eco.tcl flow/eco.tcl \
+                flow/settings/droute.tcl flow/settings/eco.tcl flow/eco.tcl \
                 flow/backend_common.tcl
 final_inputs := $(FLOW_BUILD)/$(FINAL_FROM).odb $(COMMON) $(BACKEND_SETTINGS) flow/final.tcl \
                 flow/report_clocks.tcl

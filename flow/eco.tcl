@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $settings_dir/route.tcl
+source $settings_dir/droute.tcl
 source $settings_dir/eco.tcl
 source $flow_dir/backend_common.tcl
 

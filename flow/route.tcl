@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $settings_dir/route.tcl
+source $settings_dir/droute.tcl
 
 open_stage route_global
 set block [ord::get_db_block]

@@ -16,9 +16,6 @@ set route_layer_adjustments {
 }
 set route_congestion_iterations 10
 
-# Detailed routing
-set droute_end_iteration 64
-
 # Fill of every Vt, since the filler placer fills each implant with its
 # own, and without decaps, whose M1 can break spacing to finished wires
 set filler_cells {}
