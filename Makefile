@@ -23,7 +23,7 @@ STAMPS     := $(FLOW_BUILD)/stamps
 LOGS       := $(FLOW_BUILD)/logs
 REPORTS    := $(FLOW_BUILD)/reports
 
-.PHONY: synth floorplan pdn global_place place ir_drop place_image ci-place ci-checks flow-clean FORCE
+.PHONY: synth floorplan pdn global_place place ir_drop place_image final_image ci-place ci-checks flow-clean FORCE
 
 # ==============================================================================
 # Stage inputs
@@ -110,10 +110,13 @@ $(FLOW_BUILD)/place.odb: $(STAMPS)/place.hash
 ir_drop: $(FLOW_BUILD)/cts.odb
 	$(call openroad_stage,ir_drop)
 
-place_image: $(FLOW_BUILD)/place.odb
+place_image: $(REPORTS)/place.png
+final_image: $(REPORTS)/final.png
+
+$(REPORTS)/%.png: $(FLOW_BUILD)/%.odb flow/image.tcl
 	@mkdir -p $(REPORTS)
-	IMAGE_STAGE=place QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
-	  $(OPENROAD) flow/image.tcl > $(LOGS)/place_image.log 2>&1
+	IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER \
+	  $(OPENROAD) flow/image.tcl > $(LOGS)/$*_image.log 2>&1
 
 # ==============================================================================
 # CI
