@@ -10,9 +10,10 @@ PLATFORM   := $(FLOW_HOME)/platforms/asap7
 VIEWS      := $(FLOW_BUILD)/views
 ROUTE_THREADS := 12
 
-# The final stage reads the ECO database, or the detailed route's with
-# FINAL_FROM=route
-FINAL_FROM ?= eco
+# The final stage reads the detailed route's database, or the ECO stage's
+# with FINAL_FROM=eco. The ECO stage joins the chain once a run of it has
+# been read.
+FINAL_FROM ?= route
 export FLOW_FINAL_FROM := $(FINAL_FROM)
 
 # ==============================================================================

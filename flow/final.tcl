@@ -5,9 +5,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source $settings_dir/route.tcl
 
-# The ECO database, or the detailed route's where the flow is run without
-# the ECO stage
-set final_from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "eco"}]
+# The detailed route's database, or the ECO stage's
+set final_from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route"}]
 if { $final_from ni {eco route} } {
   error "FLOW_FINAL_FROM must be eco or route, not $final_from"
 }
