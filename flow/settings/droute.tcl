@@ -7,5 +7,6 @@
 # threads, 45 GB at peak), and its second pass had covered a tenth of the
 # die after 12 minutes. The router now stops after the first pass, so that
 # the flow reaches a complete routed layout whose violations the sign-off's
-# DRC counts, until routability is improved.
-set droute_end_iteration 1
+# DRC counts, until routability is improved. The last pass is counted from
+# zero and is run: 1 ran a second pass.
+set droute_end_iteration 0
