@@ -27,12 +27,12 @@ cts_inputs   := $(FLOW_BUILD)/place.odb $(COMMON) flow/settings/place.tcl flow/s
 global_route_inputs := $(FLOW_BUILD)/cts.odb $(COMMON) flow/settings/place.tcl $(BACKEND_SETTINGS) \
                 flow/global_route.tcl flow/backend_common.tcl
 route_inputs := $(FLOW_BUILD)/route_global.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/droute.tcl \
-                flow/route.tcl \
-                flow/backend_common.tcl
+                flow/route.tcl
 eco_inputs   := $(FLOW_BUILD)/route.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/place.tcl \
                 flow/settings/droute.tcl flow/settings/eco.tcl flow/eco.tcl \
                 flow/backend_common.tcl
 final_inputs := $(FLOW_BUILD)/$(FINAL_FROM).odb $(COMMON) $(BACKEND_SETTINGS) flow/final.tcl \
+                flow/backend_common.tcl \
                 flow/report_clocks.tcl
 views_inputs := $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds \
                 $(COMMON) $(BACKEND_SETTINGS) flow/views.tcl $(wildcard constraints/*.sdc)

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $settings_dir/route.tcl
+source $flow_dir/backend_common.tcl
 
 # The detailed route's database, or the ECO stage's
 set final_from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "route"}]
@@ -13,6 +14,13 @@ if { $final_from ni {eco route} } {
 open_stage $final_from
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+# The detailed router's violations, from the report of the stage read, and
+# whether every net is routed. Neither stops the flow: the sign-off's DRC and
+# connectivity checks judge the final layout.
+set violations [count_drc_violations $report_dir/${final_from}_drc.rpt]
+set routed [design_is_routed -verbose]
+set antenna_nets [check_antennas -report_file $report_dir/final_antenna.rpt]
 
 # ==============================================================================
 # Fill
@@ -67,7 +75,12 @@ puts $report [format "%-34s %12.1f" "WNS setup slow (ps)" [sta::worst_slack -sce
 puts $report [format "%-34s %12.1f" "TNS setup slow (ps)" [sta::total_negative_slack -scene slow -max]]
 puts $report [format "%-34s %12.1f" "WNS hold fast (ps)" [sta::worst_slack -scene fast -min]]
 puts $report [format "%-34s %12.1f" "TNS hold fast (ps)" [sta::total_negative_slack -scene fast -min]]
+puts $report [format "%-34s %12d" "Router DRC violations" $violations]
+puts $report [format "%-34s %12d" "Antenna violations" $antenna_nets]
+puts $report [format "%-34s %12s" "All nets routed" [expr {$routed ? "yes" : "no"}]]
 close $report
+report_checks -path_delay max -group_path_count 10 -scenes slow -digits 1 > $report_dir/final_paths.rpt
+report_checks -path_delay min -group_path_count 10 -scenes fast -digits 1 >> $report_dir/final_paths.rpt
 puts [exec cat $report_dir/final_timing.txt]
 
 set clock_report final_clocks
