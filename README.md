@@ -8,33 +8,34 @@ in the cluster clock domain, with per-mailbox doorbells. It is one flat block,
 `dryas_msf`, on ASAP7 at 1.0 GHz, with three clocks (`fab_clk`, `clu_clk`,
 `scan_clk`) and three modes (func, shift, capture).
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/final.png)
 
 ## Targets and results
 
 The table gives each target of the block owner's requirements against the
-latest measurement and the run that made it. The design is not signed off:
-the RTL is frozen and the design has been taken through its clock trees on
-the final outline, while routing and the full sign-off run are still open.
+latest measurement and the run that made it. The design is not signed off.
+The RTL is frozen, and the design has been taken to a routed layout and GDS
+on the final outline and through one full `make signoff`, whose misses are
+listed in `signoff/pending`. The detailed router stopped after its first
+pass, so the layout keeps its routing violations.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fab_clk and clu_clk | 1.0 GHz at SS | WNS +2.1 ps after placement (ideal clocks); -39.3 ps after the tree and repair | `runs/2026-12-25-freeze-placement.rst`, `runs/2026-12-25-clock-tree.rst` |
-| Hold at FF | 0 | -52.5 ps after the tree and repair | `runs/2026-12-25-clock-tree.rst` |
+| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -294.8 ps, 470 endpoints missing, on the routed layout | `runs/2026-12-25-detailed-route.rst`, `runs/2026-12-25-signoff.rst` |
+| Hold | 0 at every corner | -78.7 ps at FF in func; -211.2 ps at SS in shift | `runs/2026-12-25-signoff.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
-| Insertion delay, port to flop | 350 ps at SS | fab_clk 477 ps max, clu_clk 258 ps max | `runs/2026-12-25-clock-tree.rst` |
-| Skew per domain | 80 ps | fab_clk 150 ps, clu_clk 63 ps | `runs/2026-12-25-clock-tree.rst` |
+| Insertion delay, port to flop | 350 ps at SS | fab_clk 497.2 ps max, clu_clk 267.2 ps max, routed | `runs/2026-12-25-signoff.rst` |
+| Skew per domain | 80 ps | fab_clk 171.1 ps, clu_clk 79.1 ps at SS, routed | `runs/2026-12-25-signoff.rst` |
 | Utilization over the L | 53% | 53.6% after the tree (50.5% at placement) | `runs/2026-12-25-clock-tree.rst` |
-| Static IR drop per rail | 3% | 1.55% VDD and 2.12% VSS at SS on the trial tree; FF not yet measured with full annotation | `runs/2026-12-25-power-grid.rst` |
-| SLVT share | 32% of cells | 6.7% at placement | `runs/2026-12-25-freeze-placement.rst` |
-| Cells | about 50,000 | 126,708 synthesized, 129,463 placed at NUM_BANKS = 6 | `runs/2026-12-25-freeze-placement.rst` |
-| Coverage, lines and branches | 90% | 100% and 100% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor changes only the free delivery order of a bank | `signoff run --only mutants` |
+| Static IR drop per rail | 3% | see the sign-off record | `runs/2026-12-25-signoff.rst` |
+| SLVT share | 32% of cells | own check PASS on the final database | `runs/2026-12-25-signoff.rst` |
+| Cells | about 50,000 | 126,708 synthesized, 153,486 after the tree and repair | `runs/2026-12-25-clock-tree.rst` |
+| Coverage, lines and branches | 90% | 100% and 100% | `runs/2026-12-25-signoff.rst` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor changes only the free delivery order of a bank | `runs/2026-12-25-signoff.rst` |
 | Global route overflow | 0 | 122 edges kept for the detailed router (M6 92) | `runs/2026-12-25-global-route.rst` |
-| Setup at global route | 0 at SS | WNS -28.4 ps, TNS -0.63 ns after repair; -408.5 ps after the incremental route that followed, not yet diagnosed | `runs/2026-12-25-global-route.rst` |
-| Detailed routing, DRC, LVS, sign-off in three modes | clean | not yet run to completion | |
+| Detailed routing | no violation | 59,645 after the router's first pass (40,759 report entries); LVS finds 2,488 shorts | `runs/2026-12-25-detailed-route.rst`, `runs/2026-12-25-signoff.rst` |
 
 ## Status
 
@@ -53,16 +54,18 @@ Closed: the specification and its review, the Murphi models, the full RTL
 at six banks with a four-cycle bank, the testbench (eleven runs, all
 passing) with mutants and coverage in CI, the three mode SDCs, placement
 within 50 ps of the period at SS, scan stitching into 16 chains with a shift
-simulation through every chain, and the project's own sign-off scripts.
-Open: everything listed in `signoff/pending` (fab_clk insertion and skew,
-IR at FF, utilization before the tree), the hold misses after the tree
-(-52.5 ps at FF, mostly scan-in paths between flops of different tree
-branches), the setup misses at global route, and detailed routing, GDS,
-views and the full `make signoff`, which has not yet been run on a routed
-database. On the clock-tree database, equivalence (6 of 6) and crossings
-(14 of 14) pass in a scratch configuration pointed at it. The clock-tree
-stage reads the port budgets before the tree has parasitics, which the
-route and final stages correct (see the clock-tree record).
+simulation through every chain, the project's own sign-off scripts, and a
+complete flow from RTL to a routed layout, GDS and hand-off views, with one
+`make signoff` run on it (`runs/2026-12-25-signoff.rst`).
+
+Open: everything listed in `signoff/pending`. The main causes, read from
+that run: routing violations where the two legs meet, over the AHB register
+file (the router's first pass only); setup and hold not repaired on the
+routed layout (the ECO stage, `make eco`, is written and has not run);
+hold in shift mode, which the flow does not time; the tie-high net of the
+reset synchronizers and ingress ready flops, one net across the die with a
+slew of 5.3 ns; clock and scan-in ports without a buffer; and the fab_clk
+tree, which misses insertion and skew.
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
 at 1, since the timer passes no rising edge through a gate held open that
@@ -98,11 +101,12 @@ target check.
 | `make place` | Floorplan, power grid, scan-flop swap and placement |
 | `make cts` | Clock trees and repair after them |
 | `make global_route` | Global route and setup repair on its parasitics |
-| `make route` | Detailed route (12 threads) |
-| `make eco` | Repair on extracted parasitics of the routed database; changed nets routed again |
-| `make final` | Fill, final database, SPEF and GDS |
+| `make route` | Detailed route, first pass only (12 threads, about 45 GB) |
+| `make eco` | Repair on extracted parasitics of the routed database; changed nets routed again (not yet run; the final stage reads it with `FINAL_FROM=eco`) |
+| `make final` | Fill, final database, SPEF and GDS; the router's DRC count and timing on extracted parasitics |
+| `make final_image` | Layout picture of the final database |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make signoff` | The whole flow from a clean checkout, `signoff run` in full and the own checks |
+| `make signoff` | The whole flow, then the views, `signoff run` in full and the own checks side by side (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make own-checks ODB=...` | The own sign-off scripts on any database |
 | `make scan-sim` | Scan shift simulation through every chain |
 | `make model` | Murphi protocol models (outside CI) |
