@@ -1,6 +1,6 @@
-=======================================
+=========================================
 2026-12-25 Global route of the frozen RTL
-=======================================
+=========================================
 
 1. Runs
 =======

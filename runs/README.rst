@@ -27,10 +27,8 @@ DRC do not apply before routing.
    2026-12-25  freeze-placement        placement   +2.1       0.00      -11.9 (FF)   --        --     17,580 (129,463)
    2026-12-25  clock-tree              clock tree  -39.3      -2.06     -52.5 (FF)   --        --     19,244 (153,486)
    2026-12-25  global-route            global rt.  -28.4      -0.63     -68.2 (FF)   122       --     --
-   2026-12-25  detailed-route          routed      -294.8     -7.10     -78.7 (FF)   --        59,645 --
-   2026-12-25  signoff                 routed      -294.8     -7.08     -78.7 (FF),  --        see    --
-                                                                        -211 (SS,              record
-                                                                        shift)
+   2026-12-25  detailed-route          routed      -294.8     -7.10     -78.7 (FF)   --        59.6k  --
+   2026-12-25  signoff                 routed      -294.8     -7.08     -78.7 (FF)   --        59.6k  --
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
