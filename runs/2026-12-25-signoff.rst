@@ -52,8 +52,9 @@ and the own checks run by it. ``signoff run`` ran with eight jobs and
    * - electrical
      - FAIL
      - 132 pins over their slew limit at SS, 60 at TT, 53 at FF, worst
-       5.35 ns against 0.32 on the reset synchronizers' set pins: a tie-high
-       net reaches them and the ingress ready flops across the die. Nine
+       5.35 ns against 0.32 on the reset synchronizers' set pins: one
+       TIEHIx1 cell drives 188 pins across the die (synchronizer set pins
+       and D inputs, ingress ready set pins, macro read enables). Nine
        ports meet logic with no buffer: both clocks and seven scan inputs
    * - clocks
      - FAIL

@@ -62,9 +62,8 @@ Open: everything listed in `signoff/pending`. The main causes, read from
 that run: routing violations where the two legs meet, over the AHB register
 file (the router's first pass only); setup and hold not repaired on the
 routed layout (the ECO stage, `make eco`, is written and has not run);
-hold in shift mode, which the flow does not time; the tie-high net of the
-reset synchronizers and ingress ready flops, one net across the die with a
-slew of 5.3 ns; clock and scan-in ports without a buffer; and the fab_clk
+hold in shift mode, which the flow does not time; one TIEHIx1 cell that
+drives 188 pins across the die, with a slew of 5.35 ns; clock and scan-in ports without a buffer; and the fab_clk
 tree, which misses insertion and skew.
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
