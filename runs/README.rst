@@ -38,3 +38,8 @@ The layout picture of the placed design (freeze-placement, 284 um L) is
 ``place.png``, and that of the routed final database (detailed-route)
 ``final.png``. Timing in the last three rows is on propagated clocks, from
 global-route parasitics (global-route) or extraction (the others).
+
+``signoff.csv`` holds the main figures of the last full sign-off run. It is
+written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
+and the check ``record`` of later runs compares against it. The present one
+comes from the run of the record ``2026-12-25-signoff.rst``.
