@@ -63,8 +63,30 @@ and the own checks run by it. ``signoff run`` ran with eight jobs and
        pins; each clock port drives the six flops of its clock controller
        with no tree between
 
-The verdict line and the checks that reported after the record was first
-written are in section 4.
+The last checks to report were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - routing
+     - FAIL
+     - 41 of 45 rule items, e.g. 565 and 520 cut-spacing-table violations
+       on V3 and V4, 147 cut shorts on V2, corner spacing on M2 to M5;
+       the check ran 7,836 s, in tiles
+   * - goals
+     - PASS
+     - stash cycles per line 4, line latency 13 cycles
+   * - levels, faults, record
+     - N/A
+     - no hardened block; no project fault listed; the first record,
+       written to ``runs/signoff.csv``
+
+Main figures of the run (``runs/signoff.csv``): power 124.5 mW on the
+workload, cell area 19,050 um2 in a core of 78,153 um2, wire length
+1.35 m, 120,685 timed endpoints, 18 exceptions covering 20,632 endpoints.
 
 3. Own checks
 =============
@@ -88,4 +110,43 @@ written are in section 4.
 4. End of the run
 =================
 
-To be completed from the run's last lines.
+The command ended with::
+
+   SIGNOFF FAIL dryas_msf (not signed off): 22 passed; failed: routing,
+   drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The pending rows for these six checks were written after the run, so the
+run printed FAIL rather than OPEN. The own checks ended as below, and
+``make signoff`` failed, as it must while any check fails.
+
+::
+
+   XPROP PASS                                  6 s
+   OCC PASS                                    1 s
+   CLOCKS FAIL: 4 items                      505 s
+   SLVT PASS                                  11 s
+   IR_FF FAIL: timed out after 7200 s       7201 s
+   CAPTURE_CLOCKS PASS                       152 s
+   TARGETS PASS                               82 s
+   SCAN PASS                                 175 s
+   make signoff: FAILED
+
+TARGETS reads 53.6% utilization over the core of the L on the final
+layout, 16 of 16 chains walked through 19,164 scan flops. SCAN shifted
+through every chain of the final netlist. IR_FF was still building its
+Verilator model of the final netlist when its two hours ran out.
+
+The hand-off views were written in the same run: GDS, LEF, Liberty at SS,
+TT and FF (each from a session with one corner loaded), the netlist, SPEF
+and the SDC of each mode. The run took about 2 h 15 min from the end of
+the final stage, most of it in the routing check and the timing audits.
+
+5. Not checked
+==============
+
+- No rerun after the pending rows were written, so the OPEN verdict that
+  they should give has not been seen.
+- The ECO stage had not run when this record was written.
+- The DRC deck ran on 169 of the die's 841 windows, as the command chose.
+

@@ -16,8 +16,10 @@ The table gives each target of the block owner's requirements against the
 latest measurement and the run that made it. The design is not signed off.
 The RTL is frozen, and the design has been taken to a routed layout and GDS
 on the final outline and through one full `make signoff`, whose misses are
-listed in `signoff/pending`. The detailed router stopped after its first
-pass, so the layout keeps its routing violations.
+listed in `signoff/pending`: `signoff run` ended SIGNOFF FAIL, with 22
+checks passed and routing, drc, lvs, slack, clocks and electrical failed,
+and the own checks CLOCKS and IR_FF failed. The detailed router stopped
+after its first pass, so the layout keeps its routing violations.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,9 +30,9 @@ pass, so the layout keeps its routing violations.
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
 | Insertion delay, port to flop | 350 ps at SS | fab_clk 497.2 ps max, clu_clk 267.2 ps max, routed | `runs/2026-12-25-signoff.rst` |
 | Skew per domain | 80 ps | fab_clk 171.1 ps, clu_clk 79.1 ps at SS, routed | `runs/2026-12-25-signoff.rst` |
-| Utilization over the L | 53% | 53.6% after the tree (50.5% at placement) | `runs/2026-12-25-clock-tree.rst` |
-| Static IR drop per rail | 3% | see the sign-off record | `runs/2026-12-25-signoff.rst` |
-| SLVT share | 32% of cells | own check PASS on the final database | `runs/2026-12-25-signoff.rst` |
+| Utilization over the L | 53% | 53.6% on the final layout (50.5% at placement) | `runs/2026-12-25-signoff.rst` |
+| Static IR drop per rail | 3% | 1.46% VDD and 1.50% VSS at SS on the routed layout; the FF check timed out | `runs/2026-12-25-signoff.rst` |
+| SLVT share | 32% of cells | 7.76% of 146,645 cells on the final layout | `runs/2026-12-25-signoff.rst` |
 | Cells | about 50,000 | 126,708 synthesized, 153,486 after the tree and repair | `runs/2026-12-25-clock-tree.rst` |
 | Coverage, lines and branches | 90% | 100% and 100% | `runs/2026-12-25-signoff.rst` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor changes only the free delivery order of a bank | `runs/2026-12-25-signoff.rst` |
