@@ -91,16 +91,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets routed again"
+puts "ECO: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets routed again globally"
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/eco_congestion.rpt
+
+# With only the changed nets' wires removed, the first ECO run's detailed
+# route stopped within five minutes on four flop D pins that had no access
+# point left (DRT-1231). Every signal wire is therefore removed and
+# the detailed router routes the whole block again along the global route,
+# which costs about what one pass of the router costs anyway.
+set unwired 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "ECO: wires removed from $unwired nets for the detailed route"
 
 set placement_errors [check_placement -verbose -report_file_name $report_dir/eco_check.rpt]
 if { $placement_errors > 0 } {
@@ -132,7 +144,7 @@ report_checks -path_delay min -group_path_count 10 -scenes fast -digits 1 >> $re
 
 set report [open $report_dir/eco_timing.txt a]
 puts $report [format "%-34s %12d" "Cells new, resized or moved" $changed_cells]
-puts $report [format "%-34s %12d" "Nets routed again" [dict size $changed_nets]]
+puts $report [format "%-34s %12d" "Nets on changed cells" [dict size $changed_nets]]
 puts $report [format "%-34s %12d" "DRC violations" $violations]
 puts $report [format "%-34s %12d" "Antenna violations" $antenna_nets]
 puts $report [format "%-34s %12s" "All nets routed" [expr {$routed ? "yes" : "no"}]]
