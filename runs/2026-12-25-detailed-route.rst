@@ -120,7 +120,15 @@ ports, and the placer packs them where both legs meet.
 
 - The router stopped after its first pass, so the layout keeps its
   violations; the sign-off's DRC and LVS judge it.
-- The ECO stage (``flow/eco.tcl``) has not run: it needs another detailed
-  route, 45 GB, which could not share the machine with the sign-off run.
+- The ECO stage (``flow/eco.tcl``) first ran after the sign-off run, on
+  this database, 12 threads. On extracted parasitics it repaired slew on 38
+  nets, setup from -294.8 ps to +0.06 ps (332 cells resized, one cloned)
+  and hold from -78.7 ps to -57.3 ps at FF with 3,488 hold buffers, all by
+  its own estimates (3,829 cells new, resized or moved; 7,978 nets on
+  them). Its detailed route then stopped within five minutes on four flop
+  D pins with no access point left (DRT-1231), after 1,443 s and 48.7 GB
+  for the stage, so no ECO database exists. The stage now removes every
+  signal wire before its detailed route; that version had not finished
+  when this record was written.
 - Routability: cell padding or a lower target density over the register
   file, which the map points to, has not been tried.

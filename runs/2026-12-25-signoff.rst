@@ -147,6 +147,7 @@ the final stage, most of it in the routing check and the timing audits.
 
 - No rerun after the pending rows were written, so the OPEN verdict that
   they should give has not been seen.
-- The ECO stage had not run when this record was written.
+- The ECO stage is not part of this run; its first attempt is described
+  in the detailed-route record.
 - The DRC deck ran on 169 of the die's 841 windows, as the command chose.
 

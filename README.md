@@ -63,7 +63,9 @@ complete flow from RTL to a routed layout, GDS and hand-off views, with one
 Open: everything listed in `signoff/pending`. The main causes, read from
 that run: routing violations where the two legs meet, over the AHB register
 file (the router's first pass only); setup and hold not repaired on the
-routed layout (the ECO stage, `make eco`, is written and has not run);
+routed layout (the ECO stage, `make eco`, repaired setup to +0.06 ps and
+hold to -57.3 ps on its estimates, but its first detailed route stopped on
+pins with no access point, see the detailed-route record);
 hold in shift mode, which the flow does not time; one TIEHIx1 cell that
 drives 188 pins across the die, with a slew of 5.35 ns; clock and scan-in ports without a buffer; and the fab_clk
 tree, which misses insertion and skew.
@@ -103,7 +105,7 @@ target check.
 | `make cts` | Clock trees and repair after them |
 | `make global_route` | Global route and setup repair on its parasitics |
 | `make route` | Detailed route, first pass only (12 threads, about 45 GB) |
-| `make eco` | Repair on extracted parasitics of the routed database; changed nets routed again (not yet run; the final stage reads it with `FINAL_FROM=eco`) |
+| `make eco` | Repair on extracted parasitics of the routed database, then a detailed route of the whole block along the incremental global route (no run has finished yet; the final stage reads it with `FINAL_FROM=eco`) |
 | `make final` | Fill, final database, SPEF and GDS; the router's DRC count and timing on extracted parasitics |
 | `make final_image` | Layout picture of the final database |
 | `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
