@@ -35,3 +35,6 @@ set mode_setup_iterations 100
 set mend_cell             HB4xp67_ASAP7_75t_R
 set mend_cells_max        6
 set mend_endpoints        100
+
+# Buffer between each scan input port and its chain
+set scan_port_buffer      BUFx2_ASAP7_75t_R
