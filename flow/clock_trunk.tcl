@@ -137,7 +137,8 @@ proc trunk_buffer { name master point input } {
 # feed to a hub and equal branches from there to a tap at the centre of each
 # group of sinks. Returns the nets for the tree builder.
 proc build_trunk { name port root taps } {
-  global cts_port_buffer cts_trunk_root cts_trunk_buffer cts_tap_buffer cts_trunk_segment cts_gates_per_tap
+  global cts_port_buffer cts_trunk_root cts_trunk_buffer cts_tap_buffer cts_trunk_segment cts_gates_per_tap \
+    cts_hub_drivers
   set block [ord::get_db_block]
 
   # Port buffer
@@ -205,16 +206,22 @@ proc build_trunk { name port root taps } {
   }
   set length [lindex $best 2]
 
-  # Feed to the hub, and one buffer there that drives the first buffer of
-  # every branch
+  # Feed to the hub. The 16 branch buffers of fab_clk took 34 ps behind one
+  # hub driver, so the hub has several drivers side by side, each driving
+  # an equal share of the branches.
   set feed_length [manhattan $root_point $hub]
   set feed_segments [expr {max(1, int(ceil($feed_length / double($step))))}]
   set inst $root_buffer
   set stage 0
-  foreach point [concat [branch_points $root_point $hub $feed_length $feed_segments] [list $hub]] {
+  foreach point [branch_points $root_point $hub $feed_length $feed_segments] {
     set inst [trunk_buffer clkbuf_feed_${name}_[incr stage] $cts_trunk_root $point [[$inst findITerm Y] getNet]]
   }
-  set feed [[$inst findITerm Y] getNet]
+  set hub_drivers [expr {min($cts_hub_drivers, [llength $groups])}]
+  set feeds {}
+  for {set driver 1} {$driver <= $hub_drivers} {incr driver} {
+    lappend feeds [[[trunk_buffer clkbuf_feed_${name}_[expr {$stage + 1}]_$driver $cts_trunk_root $hub \
+                       [[$inst findITerm Y] getNet]] findITerm Y] getNet]
+  }
 
   set span $length
   set segments [expr {max(2, int(ceil($span / double([dbu $cts_trunk_segment]))))}]
@@ -251,7 +258,7 @@ proc build_trunk { name port root taps } {
   set branch -1
   foreach group $groups tap_point $tap_points points $paths {
     incr branch
-    set inst [trunk_buffer clkbuf_hub_${name}_$branch $cts_trunk_buffer $hub $feed]
+    set inst [trunk_buffer clkbuf_hub_${name}_$branch $cts_trunk_buffer $hub [lindex $feeds [expr {$branch % $hub_drivers}]]]
     set previous $hub
     set wire 0
     set stage 0
@@ -283,9 +290,15 @@ proc build_trunk { name port root taps } {
     if { [llength $gates] > 0 } {
       set gate_groups [split_sinks $gates [expr {int(ceil([llength $gates] / double($cts_gates_per_tap)))}]]
     }
+    # Each gate tap sits at the centre of its gates. Beside the branch's last
+    # buffer it stood up to 100 um from them, which a branch that turns back
+    # to its tap crossed twice.
     set gate_tap 0
     foreach gate_group $gate_groups {
-      set gate_net [[[trunk_buffer clkbuf_gatetap_${name}_${branch}_[incr gate_tap] $cts_tap_buffer $previous \
+      set centre [list \
+        [expr {round([::tcl::mathop::+ {*}[lmap sink $gate_group {lindex $sink 1}]] / double([llength $gate_group]))}] \
+        [expr {round([::tcl::mathop::+ {*}[lmap sink $gate_group {lindex $sink 2}]] / double([llength $gate_group]))}]]
+      set gate_net [[[trunk_buffer clkbuf_gatetap_${name}_${branch}_[incr gate_tap] $cts_tap_buffer $centre \
                         $gate_feed] findITerm Y] getNet]
       lappend tap_nets $gate_net
       foreach sink $gate_group {

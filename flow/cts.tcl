@@ -154,7 +154,7 @@ foreach inst [$block getInsts] {
       incr flops
     }
   }
-  $inst swapMaster [[ord::get_db] findMaster $cts_gate_cell]
+  $inst swapMaster [[ord::get_db] findMaster [expr {$flops > $cts_gate_large_flops ? $cts_gate_large_cell : $cts_gate_cell}]]
   if { $flops > 0 } {
     $inst setLocation {*}[row_point_near [expr {round($sum_x / $flops)}] [expr {round($sum_y / $flops)}]]
   }
@@ -188,6 +188,11 @@ foreach inst [concat $controller_cells $trunk_cells] {
 # Trees
 # ==============================================================================
 
+# The tree builder moves a buffer that lands in an obstruction to its edge,
+# and it took the channels between the bank macros for one: leaves of
+# channel flops stood at the macros' ends, up to 63 um from their flops, and
+# set the latest arrival of four taps. The legalizer finds them a site in
+# the channel instead.
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tap_nets {$net getName}]] \
   -buf_list $cts_buffers \
@@ -197,6 +202,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -macro_clustering_size $cts_gate_cluster_size \
   -macro_clustering_max_diameter $cts_gate_cluster_diameter \
+  -no_obstruction_aware \
   -repair_clock_nets
 foreach inst [concat $controller_cells $trunk_cells] {
   $inst setPlacementStatus PLACED
@@ -291,6 +297,14 @@ proc mean_arrival { pins } {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
+proc latest_arrival { pins } {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
 # Buffers below a root net, through buffers only, that drive flops
 proc leaf_buffers { root } {
   set leaves {}
@@ -362,14 +376,17 @@ puts "[llength $macro_buffers] macro clock pins on buffers of their own"
 # The trunk brings the clock to every tap of a domain within a few
 # picoseconds, but the trees below the taps differ by up to 37 ps with
 # their depth and the macros around them. Each tap, gate tap and macro
-# buffer takes one of its feeds and a buffer size, whichever brings the mean
-# arrival of its flops, or its macro pin, nearest the mean of the latest tap.
+# buffer takes one of its feeds and a buffer size, whichever brings the
+# latest arrival of its flops, or its macro pin, nearest the latest arrival
+# behind the slowest tap, and preferably not past it.
 # The feeds are the branch's end and a delay buffer behind it for a tap,
-# the nets before and after the branch's last buffer and that delay buffer
-# for a gate tap, and the input nets of the leaf and of the buffer ahead of
-# it, and the leaf's output, for a macro buffer. A new size or connection
-# drops the estimated wire of the nets it touches, so each choice is timed
-# in a full pass with the parasitics estimated again.
+# the net before the branch's last buffer, a delay buffer of its own, the
+# branch's end and the tap's delay buffer for a gate tap, and the input nets
+# of the leaf and of the buffer ahead of it, and the leaf's output, for a
+# macro buffer. A gate tap near the hub had no feed between the hub and the
+# branch's end, 55 ps later, so its own delay buffer fills that gap. A new
+# size or connection drops the estimated wire of the nets it touches, so
+# each choice is timed in a full pass with the parasitics estimated again.
 set trims {}
 set latest_of [dict create]
 dict for {controller port} $controller_ports {
@@ -380,8 +397,11 @@ dict for {controller port} $controller_ports {
       set end [[$inst findITerm A] getNet]
       set delay [trunk_buffer clkbuf_delay_${name}_$branch $cts_trunk_buffer [$inst getLocation] $end]
       set feeds [list $end [[$delay findITerm Y] getNet]]
-    } elseif { [regexp "^clkbuf_gatetap_${name}_(\\d+)_\\d+$" [$inst getName] -> branch] } {
-      set feeds [list [[$inst findITerm A] getNet] [[[$block findInst clkbuf_tap_${name}_$branch] findITerm A] getNet] \
+    } elseif { [regexp "^clkbuf_gatetap_${name}_(\\d+)_(\\d+)$" [$inst getName] -> branch index] } {
+      set early [[$inst findITerm A] getNet]
+      set delay [trunk_buffer clkbuf_delay_gate_${name}_${branch}_$index $cts_trunk_buffer [$inst getLocation] $early]
+      set feeds [list $early [[$delay findITerm Y] getNet] \
+                   [[[$block findInst clkbuf_tap_${name}_$branch] findITerm A] getNet] \
                    [[[$block findInst clkbuf_delay_${name}_$branch] findITerm Y] getNet]]
     } else {
       continue
@@ -389,16 +409,17 @@ dict for {controller port} $controller_ports {
     set pins [tree_sinks [[$inst findITerm Y] getNet]]
     set root [[[$block findInst $controller.u_mux.u_mux] findITerm Y] getNet]
     lappend trims [list $inst $root $pins $feeds]
-    dict set latest_of $root [expr {max([dict get $latest_of $root], [mean_arrival $pins])}]
+    dict set latest_of $root [expr {max([dict get $latest_of $root], [latest_arrival $pins])}]
   }
 }
 
 # Times every feed and size of the given trims, one pass for each, and keeps
-# the choice that brings each nearest the latest tap of its domain
+# the choice that brings the latest arrival of each nearest that of the
+# slowest tap of its domain
 proc trim_to_latest { trims } {
-  global cts_tap_sizes latest_of
+  global cts_tap_sizes cts_trim_overshoot latest_of
   set choices [dict create]
-  foreach stage {0 1 2} {
+  foreach stage {0 1 2 3} {
     foreach master $cts_tap_sizes {
       foreach trim $trims {
         lassign $trim inst root pins feeds
@@ -413,7 +434,8 @@ proc trim_to_latest { trims } {
         if { $stage >= [llength $feeds] } {
           continue
         }
-        set error [expr {abs([mean_arrival $pins] - [dict get $latest_of $root])}]
+        set error [expr {[latest_arrival $pins] - [dict get $latest_of $root]}]
+        set error [expr {$error > 0 ? $cts_trim_overshoot * $error : -$error}]
         if { ![dict exists $choices [$inst getName]] || $error < [lindex [dict get $choices [$inst getName]] 0] } {
           dict set choices [$inst getName] [list $error $stage $master]
         }
@@ -430,8 +452,8 @@ proc trim_to_latest { trims } {
   foreach trim $trims {
     lassign $trim inst root pins feeds
     lassign [dict get $choices [$inst getName]] error stage master
-    puts [format "Trim %s: %d sinks, feed %d, %s, mean %.1f ps against %.1f" [$inst getName] [llength $pins] \
-      $stage $master [mean_arrival $pins] [dict get $latest_of $root]]
+    puts [format "Trim %s: %d sinks, feed %d, %s, mean %.1f ps, latest %.1f ps against %.1f" [$inst getName] \
+      [llength $pins] $stage $master [mean_arrival $pins] [latest_arrival $pins] [dict get $latest_of $root]]
   }
 }
 

@@ -23,11 +23,23 @@ set cts_tap_sizes      {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75
                         BUFx4_ASAP7_75t_SL}
 set cts_trunk_segment  130.0
 set cts_taps           {fab_clk 16 clu_clk 4}
+set cts_hub_drivers    2
 
-# Clock gates, each driving its 9 to 33 flops with no tree below it, in
+# A trim past the latest arrival of the slowest tap raises the insertion
+# delay, one short of it only the skew, so an overshoot weighs this many
+# times more
+set cts_trim_overshoot 3.0
+
+# Clock gates, each driving its 8 to 32 flops with no tree below it, in
 # trees of at most this many gates
-set cts_gate_cell      ICGx5_ASAP7_75t_SL
-set cts_gates_per_tap  40
+set cts_gate_cell        ICGx5_ASAP7_75t_SL
+set cts_gates_per_tap    40
+
+# A gate with more flops than this, such as a doorbell timer's 32, takes
+# the stronger cell. Its clock input is 2.7 times that of ICGx5, which made
+# the gate trees later when every gate had it.
+set cts_gate_large_cell  ICGx8DC_ASAP7_75t_SL
+set cts_gate_large_flops 24
 
 # Sink clusters, and clusters of the clock gates that the tree builder
 # takes for macros
