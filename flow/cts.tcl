@@ -135,30 +135,73 @@ foreach inst [$block getInsts] {
 # Clock gates
 # ==============================================================================
 
-# A clock gate drives its 9 to 33 flops with no tree of its own, and sits in
+# A clock gate drives its 8 to 32 flops with no tree of its own, and sits in
 # the tree of its tap like a flop. Placement left some gates 60 um from
 # their flops, with 31 ps of wire and 112 ps of slew at SS behind them, so
 # each gate is raised in size and moved to the centre of its flops.
-foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] || [dict exists $owner [$inst getName]] } {
-    continue
+proc place_gate { inst loads } {
+  global cts_gate_large_flops cts_gate_large_cell cts_gate_cell
+  set count [llength $loads]
+  set master [expr {$count > $cts_gate_large_flops ? $cts_gate_large_cell : $cts_gate_cell}]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  if { $count > 0 } {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double($count))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double($count))}]
+    $inst setLocation {*}[row_point_near $x $y]
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set flops 0
+}
+
+# A gate whose flops span more than the set distance still gave up to
+# 69 ps of slew at TT, so its flops are halved across the wider side of
+# their box and the second half gets a copy of the gate.
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && ![dict exists $owner [$inst getName]] } {
+    lappend gates $inst
+  }
+}
+set split_gates 0
+foreach inst $gates {
+  set loads {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if { [$iterm isInputSignal] } {
       lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr flops
+      lappend loads [list $iterm $x $y]
     }
   }
-  $inst swapMaster [[ord::get_db] findMaster [expr {$flops > $cts_gate_large_flops ? $cts_gate_large_cell : $cts_gate_cell}]]
-  if { $flops > 0 } {
-    $inst setLocation {*}[row_point_near [expr {round($sum_x / $flops)}] [expr {round($sum_y / $flops)}]]
+  if { [llength $loads] < 2 } {
+    place_gate $inst $loads
+    continue
   }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if { $width + $height <= [dbu $cts_gate_split_span] } {
+    place_gate $inst $loads
+    continue
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set cut [expr {[llength $sorted] / 2}]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  set copy_net [odb::dbNet_create $block [$inst getName]_split_gclk]
+  $copy_net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if { $net ne "NULL" } {
+      [$copy findITerm $pin] connect $net
+    }
+  }
+  [$copy findITerm GCLK] connect $copy_net
+  foreach load [lrange $sorted $cut end] {
+    [lindex $load 0] connect $copy_net
+  }
+  $copy setPlacementStatus PLACED
+  place_gate $inst [lrange $sorted 0 [expr {$cut - 1}]]
+  place_gate $copy [lrange $sorted $cut end]
+  incr split_gates
 }
+puts "Clock gates split across their flops: $split_gates"
 
 # ==============================================================================
 # Trunks

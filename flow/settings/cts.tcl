@@ -15,7 +15,7 @@ set cts_clock_layers   M5-M7
 
 # Trunks, one a domain, with equal branches of segments no longer than this
 # many microns to the given number of taps
-set cts_port_buffer    BUFx4f_ASAP7_75t_SL
+set cts_port_buffer    BUFx12f_ASAP7_75t_SL
 set cts_trunk_root     BUFx16f_ASAP7_75t_SL
 set cts_trunk_buffer   BUFx12f_ASAP7_75t_SL
 set cts_tap_buffer     BUFx16f_ASAP7_75t_SL
@@ -40,6 +40,10 @@ set cts_gates_per_tap    40
 # the gate trees later when every gate had it.
 set cts_gate_large_cell  ICGx8DC_ASAP7_75t_SL
 set cts_gate_large_flops 24
+
+# A gate whose flops span more than this many microns (half perimeter) is
+# split in two
+set cts_gate_split_span  70.0
 
 # Sink clusters, and clusters of the clock gates that the tree builder
 # takes for macros
