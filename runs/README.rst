@@ -43,6 +43,7 @@ DRC do not apply before routing.
    2026-12-25  logic-regions (FIFOs)   routed      --         --        --           --        12.2k  second pass, stopped
    2026-12-25  integrated-tree         clock tree  -58.7      -1.38     +15.0 (FF)   --        --     18,511 (146,241)
    2026-12-25  integrated-tree         global rt.  -27.2      -0.45     -10.1 (FF)   94 (7)    --     --
+   2026-12-26  clock-insertion         clock tree  -96.4      -2.54     -18.4 (FF)   --        --     18,609 (146,811)
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -65,6 +66,9 @@ parentheses, the edges left after its repair. The routed row counts the
 router's violations after its second pass. The integrated-tree rows are on
 the second floorplan with the clock trunks and the repair in every mode; the
 hold column of its clock-tree row holds func at FF after that repair.
+The clock-insertion row is the clock-tree stage alone on the placement of
+commit ``a0f5579``, with fab_clk at 343.8 ps of insertion at SS. One scan
+output sets its setup column.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
