@@ -231,11 +231,10 @@ foreach inst [concat $controller_cells $trunk_cells] {
 # Trees
 # ==============================================================================
 
-# The tree builder moves a buffer that lands in an obstruction to its edge,
-# and it took the channels between the bank macros for one: leaves of
-# channel flops stood at the macros' ends, up to 63 um from their flops, and
-# set the latest arrival of four taps. The legalizer finds them a site in
-# the channel instead.
+# The tree builder's obstruction pass took the channels between the bank
+# macros for obstructions and put the leaves of channel flops at the
+# macros' ends, up to 63 um from their flops. Without it the legalizer
+# finds them a site in the channel, 9 um away at most.
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tap_nets {$net getName}]] \
   -buf_list $cts_buffers \
