@@ -24,7 +24,8 @@ At commit ``a0f5579`` the stage stopped in the scan restitch with
 rewired in the database and ``insert_buffer`` then refused the stale
 estimate. The
 restitch now estimates the parasitics again before the scan input
-buffers, and every figure below was taken with that change.
+buffers (commit ``c786d54``), and every figure below was taken with that
+change. The full stage at ``c786d54`` is the reference for the repair.
 
 The tree as built at ``a0f5579`` reached 380.2 ps at SS. The stages of the
 latest flop are listed below, as late rising arrivals at each output.
@@ -220,6 +221,11 @@ max, skew, in ps). All runs are on the placement of commit ``a0f5579``.
      - 212.9 / 230.6 / 264.8, 52.0
      - 242.0 / 258.7 / 276.0, 34.1
      - 154.9 / 166.8 / 180.4, 25.5
+   * - ``c786d54``, after repair
+     - 324.5 / 344.0 / 379.7, 55.2
+     - 212.6 / 230.0 / 264.7, 52.1
+     - 242.2 / 258.6 / 273.7, 31.5
+     - 154.4 / 166.7 / 178.1, 23.7
    * - Attempt 1, tree as built
      - 332.7 / 352.4 / 390.6, 57.9
      - not read
@@ -263,6 +269,11 @@ from the stage's summary (``cts_summary.txt``).
      - stage stopped (EST-0104)
      - --
      - --
+   * - ``c786d54``
+     - 1,044 (81.5 ps)
+     - 6,277
+     - -31.7 / -1,075.3
+     - -16.4 / -3,179.4
    * - Attempt 2, tree as built
      - 1,039 (82.7 ps)
      - --
@@ -289,8 +300,9 @@ At TT the final database gives fab_clk 226.9 / 254.0 / 274.4 ps (skew
 of ``63ca7c2`` took 1,278 s and 3.9 GB with 4 threads.
 
 fab_clk now meets 350 ps at SS with 6.2 ps to spare on placement
-parasitics, but not the 330 ps aimed at, and both domains hold skew under
-80 ps at SS and FF. The attempt 3 figures with the obstruction pass come
+parasitics, 35.9 ps below ``c786d54``, but not the 330 ps aimed at. Both
+domains hold skew under 80 ps at SS and FF, and clu_clk ends 2.6 ps later
+than at ``c786d54``. The attempt 3 figures with the obstruction pass come
 from the log and ``cts.rpt`` only. That run's summary and database were
 lost, because its script was changed on disk while it ran and OpenROAD
 reads the script as it goes.
@@ -299,13 +311,16 @@ reads the script as it goes.
 =======
 
 - Setup at SS on ``63ca7c2`` is -96.4 ps on ``scan_out[12]``, against
-  -38.8 ps on ``8b21cb3``. The restitch orders each domain's clusters by
+  -38.8 ps on ``8b21cb3`` and -31.7 ps on ``c786d54``. The restitch orders each domain's clusters by
   arrival, and with the new arrivals chain 12 ended at
   ``gen_bank[5].u_bank.slot_age[37][0]_reg``, 4,087 um of chain wire against
   2,552. The repair left a last hop of 132.7 ps to the port. The worst
   path inside the block is -52.5 ps
-  (``gen_port[2].u_match.mr_bank[0]_reg``). The restitch takes no account
-  of where its scan output lies, and that is the next step.
+  (``gen_port[2].u_match.mr_bank[0]_reg``), 20.8 ps worse than at
+  ``c786d54``, and was not traced. The restitch takes no account of where
+  its scan output lies, and that is the next step. Hold took 328 more
+  buffers than at ``c786d54`` (6,605 against 6,277) and ends 2.0 ps
+  worse.
 - fab_clk stays 14 ps above the 330 ps aim. The controller takes 63 ps up
   to its mux output and the feed, hub and branch about 150 ps more. The
   rest is the tap, two tree levels and the trim. On branch 8 the gate taps
