@@ -345,6 +345,7 @@ while { [llength $pending] > 0 } {
 # first flop met its scan input port with no buffer between (nine ports met
 # logic unbuffered on the first routed layout). Each scan input now drives
 # one buffer beside its pin, and the buffer drives the chain.
+estimate_parasitics -placement
 set scan_port_buffers 0
 for {set index 0} {$index < $scan_chain_count} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
