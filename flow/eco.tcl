@@ -1,152 +1,320 @@
 # ==============================================================================
-# eco.tcl : timing repair on the routed database, with only the changed nets
-# routed again
+# eco.tcl : repair of the routed database in every mode
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source $settings_dir/route.tcl
 source $settings_dir/droute.tcl
 source $settings_dir/eco.tcl
+source $settings_dir/test.tcl
 source $flow_dir/backend_common.tcl
 
-open_stage route
-set block [ord::get_db_block]
-
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $cts_clock_layers
-set_propagated_clock [all_clocks]
+set summary $report_dir/eco_modes.txt
 
 # ==============================================================================
-# Timing on extracted parasitics
+# Sequence of sessions
 # ==============================================================================
 
-proc read_extracted { name } {
-  global rcx_rules build_dir corner_names
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/$name.spef
-  foreach corner $corner_names {
-    read_spef -corner $corner $build_dir/$name.spef
+# Each mode is repaired in a session of its own, as after the tree, on the
+# parasitics extracted from the routed database. The changed nets are then
+# routed again in one session, and a last round of sessions extracts the
+# result and times every mode once more.
+if { ![info exists ::env(FLOW_ECO_STEP)] } {
+  set handle [open $summary w]
+  puts $handle [format "%-7s %-8s %-6s %10s %12s %10s %12s %10s" Pass Mode Corner \
+    "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "ECO cells"]
+  close $handle
+
+  proc session { step {mode ""} {log ""} } {
+    global thread_count
+    puts "== ECO $step $mode"
+    set command [list env FLOW_ECO_STEP=$step FLOW_ECO_MODE=$mode \
+      openroad -exit -no_init -threads $thread_count [info script]]
+    if { $log eq "" } {
+      exec {*}$command >@ stdout 2>@ stderr
+    } else {
+      exec {*}$command > $log 2>@1
+    }
   }
-  # Port budgets count from the mean arrival of the extracted tree
+
+  session extract
+  foreach mode $repair_modes {
+    session repair $mode
+  }
+
+  # A detailed route on a routed block can stop on a pin with no access point
+  # left (DRT-1231), on a net that was not touched. The nets of the cells it
+  # names lose their wires too, and the route is run again.
+  set log [file join $build_dir logs eco_route.log]
+  file delete -force $report_dir/eco_unreachable.txt
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {session route "" $log} message]
+    puts [exec tail -n 12 $log]
+    if { !$failed } {
+      break
+    }
+    set pins {}
+    if { [file exists $log] } {
+      set handle [open $log]
+      foreach line [split [read $handle] "\n"] {
+        if { [string match "*DRT-1231*" $line] || [string match "*No access point for*" $line] } {
+          lappend pins $line
+        }
+      }
+      close $handle
+    }
+    if { [llength $pins] == 0 || $attempt >= $eco_route_attempts } {
+      error "ECO route failed after $attempt attempts: $message"
+    }
+    set handle [open $report_dir/eco_unreachable.txt a]
+    puts $handle [join $pins "\n"]
+    close $handle
+  }
+
+  foreach mode $repair_modes {
+    session check $mode
+  }
+  puts [exec cat $summary]
+  exit
+}
+
+set step $::env(FLOW_ECO_STEP)
+set mode $::env(FLOW_ECO_MODE)
+
+proc eco_cells { } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match eco_* [$inst getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc mode_figures { label } {
+  global mode corner_names summary
+  set handle [open $summary a]
+  foreach corner $corner_names {
+    set line [format "%-7s %-8s %-6s %10.1f %12.1f %10.1f %12.1f %10d" $label $mode $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min] \
+      [eco_cells]]
+    puts $handle $line
+    puts $line
+  }
+  close $handle
+}
+
+# A mode's constraints on extracted parasitics. The constraints are read
+# again once the parasitics exist, since the port budgets count from the
+# register nearest the mean clock arrival of the extracted tree.
+proc read_mode { mode spef } {
+  global build_dir corner_names repair_mode_sdc cts_wire_layer platform_dir dont_use_cells
+  set mode_sdc [file join [file dirname $::env(FLOW_SDC)] [dict get $repair_mode_sdc $mode]]
+  read_sdc $mode_sdc
+  puts "Mode $mode: [time_open_clock_gates] clock gates held open timed as active gates"
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $cts_wire_layer
+  set_dont_use $dont_use_cells
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/$spef.spef
+  }
   set ::clock_tree_built 1
-  read_constraints
+  read_sdc $mode_sdc
   set_propagated_clock [all_clocks]
 }
 
-read_extracted eco_before
-report_stage_timing eco_before.txt
+proc extract { name } {
+  global rcx_rules build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/$name.spef
+}
+
+set_thread_count $thread_count
+read_libraries
 
 # ==============================================================================
-# Repair
+# Extraction of the routed database
 # ==============================================================================
 
-# Where each cell stood and what it was, to find the cells that repair adds,
-# resizes or that legalization moves
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
-
-# Slew and capacitance first, then setup at SS, then hold at FF. Hold repair
-# may not spend setup slack.
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns_pct \
-  -max_iterations $eco_iterations -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_pct \
-  -max_iterations $eco_iterations -verbose
-
-# Cells that were not touched are locked, so that legalization moves only new
-# and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" \
-       && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The list of cells as routed, to find the cells that the repair adds,
+# resizes or moves
+if { $step eq "extract" } {
+  read_db $build_dir/route.odb
+  set block [ord::get_db_block]
+  set handle [open $build_dir/eco_cells_routed.txt w]
+  foreach inst [$block getInsts] {
+    puts $handle [list [$inst getName] {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
+  close $handle
+  extract eco_before
+  file copy -force $build_dir/route.odb $build_dir/eco_repair.odb
+  exit
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
 
-# Every net on a new, resized or moved cell loses its wires and is routed again
-set changed_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
-    continue
+# ==============================================================================
+# Repair of one mode
+# ==============================================================================
+
+if { $step eq "repair" } {
+  read_db $build_dir/eco_repair.odb
+  set block [ord::get_db_block]
+  read_mode $mode eco_before
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $cts_clock_layers
+  mode_figures before
+
+  # Nets that earlier modes changed have no wires and no extracted
+  # parasitics. The incremental global route gives them estimates from their
+  # guides as the repair goes on.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set changed_nets [$net getName] $net
+  global_route -start_incremental
+  if { $mode eq [lindex $repair_modes 0] } {
+    repair_design
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns_pct \
+    -max_iterations $eco_iterations -skip_last_gasp -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_pct \
+    -max_iterations $eco_iterations -verbose
+
+  # New cells take the ECO prefix, so that later sessions can count them
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] && ![string match eco_* [$inst getName]] } {
+      $inst rename eco_[$inst getName]
     }
   }
-}
-puts "ECO: $changed_cells cells new, resized or moved; [dict size $changed_nets] nets routed again globally"
 
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $report_dir/eco_congestion.rpt
-
-# With only the changed nets' wires removed, the first ECO run's detailed
-# route stopped within five minutes on four flop D pins that had no access
-# point left (DRT-1231). Every signal wire is therefore removed and
-# the detailed router routes the whole block again along the global route,
-# which costs about what one pass of the router costs anyway.
-set unwired 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
+  # Cells that were not touched are locked, so that legalization moves only
+  # new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" \
+         && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr unwired
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  global_connect
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/eco_congestion_$mode.rpt
+  mode_figures after
+
+  set placement_errors [check_placement -verbose -report_file_name $report_dir/eco_check.rpt]
+  if { $placement_errors > 0 } {
+    error "check_placement found $placement_errors violations after the $mode repair"
+  }
+  save_stage eco_repair
+  exit
 }
-puts "ECO: wires removed from $unwired nets for the detailed route"
 
-set placement_errors [check_placement -verbose -report_file_name $report_dir/eco_check.rpt]
-if { $placement_errors > 0 } {
-  error "check_placement found $placement_errors violations after the ECO"
+# ==============================================================================
+# Route of the changed nets
+# ==============================================================================
+
+if { $step eq "route" } {
+  read_db $build_dir/eco_repair.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $cts_clock_layers
+
+  # Cells added, resized or moved since the routed database
+  set routed [dict create]
+  set handle [open $build_dir/eco_cells_routed.txt]
+  foreach line [split [read $handle] "\n"] {
+    if { [llength $line] == 4 } {
+      dict set routed [lindex $line 0] [lrange $line 1 3]
+    }
+  }
+  close $handle
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if { ![dict exists $routed $name] || [dict get $routed $name] ne $now } {
+      lappend changed $inst
+    }
+  }
+
+  # Cells named by a route that stopped on a pin without access
+  if { [file exists $report_dir/eco_unreachable.txt] } {
+    set handle [open $report_dir/eco_unreachable.txt]
+    foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} [read $handle]] {
+      set name [string range $token 0 [expr {[string last / $token] - 1}]]
+      set plain [string map {\\ {}} $name]
+      foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+        set inst [$block findInst $candidate]
+        if { $inst ne "NULL" } {
+          lappend changed $inst
+          break
+        }
+      }
+    }
+    close $handle
+  }
+
+  # Every net on a changed cell loses its wires
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again"
+
+  detailed_route \
+    -output_drc $report_dir/eco_drc.rpt \
+    -droute_end_iter $droute_end_iteration \
+    -verbose 1
+
+  set antenna_nets [check_antennas -report_file $report_dir/eco_antenna.rpt]
+  set violations [count_drc_violations $report_dir/eco_drc.rpt]
+  set all_routed [design_is_routed -verbose]
+  save_stage eco_routed
+
+  extract eco
+  set report [open $report_dir/eco_route.txt w]
+  puts $report [format "%-34s %12d" "Cells added, resized or moved" [llength $changed]]
+  puts $report [format "%-34s %12d" "Nets routed again" [dict size $nets]]
+  puts $report [format "%-34s %12d" "DRC violations" $violations]
+  puts $report [format "%-34s %12d" "Antenna violations" $antenna_nets]
+  puts $report [format "%-34s %12s" "All nets routed" [expr {$all_routed ? "yes" : "no"}]]
+  close $report
+  puts [exec cat $report_dir/eco_route.txt]
+  exit
 }
 
 # ==============================================================================
-# Detailed route of the changed nets
+# Every mode on the routed ECO
 # ==============================================================================
 
-detailed_route \
-  -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter $droute_end_iteration \
-  -verbose 1
+if { $step eq "check" } {
+  read_db $build_dir/eco_routed.odb
+  read_mode $mode eco
+  mode_figures check
+  report_checks -path_delay max -group_path_count 10 -scenes slow -digits 1 \
+    > $report_dir/eco_paths_$mode.rpt
+  report_checks -path_delay min -group_path_count 10 -scenes fast -digits 1 \
+    >> $report_dir/eco_paths_$mode.rpt
+  if { $mode eq [lindex $repair_modes end] } {
+    file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb
+  }
+  exit
+}
 
-set antenna_nets [check_antennas -report_file $report_dir/eco_antenna.rpt]
-save_stage eco
-
-# ==============================================================================
-# Checks and timing after the ECO
-# ==============================================================================
-
-set violations [count_drc_violations $report_dir/eco_drc.rpt]
-set routed [design_is_routed -verbose]
-read_extracted eco
-report_stage_timing eco_timing.txt
-report_checks -path_delay max -group_path_count 10 -scenes slow -digits 1 > $report_dir/eco_paths.rpt
-report_checks -path_delay min -group_path_count 10 -scenes fast -digits 1 >> $report_dir/eco_paths.rpt
-
-set report [open $report_dir/eco_timing.txt a]
-puts $report [format "%-34s %12d" "Cells new, resized or moved" $changed_cells]
-puts $report [format "%-34s %12d" "Nets on changed cells" [dict size $changed_nets]]
-puts $report [format "%-34s %12d" "DRC violations" $violations]
-puts $report [format "%-34s %12d" "Antenna violations" $antenna_nets]
-puts $report [format "%-34s %12s" "All nets routed" [expr {$routed ? "yes" : "no"}]]
-close $report
-puts [exec cat $report_dir/eco_timing.txt]
+error "unknown ECO step $step"

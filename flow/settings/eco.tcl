@@ -10,3 +10,7 @@ set eco_hold_margin      5.0
 set eco_hold_buffer_pct  10
 set eco_repair_tns_pct   100
 set eco_iterations       1500
+
+# Routes of the changed nets, each after the one before stopped on a pin
+# without access
+set eco_route_attempts   3
