@@ -109,6 +109,6 @@ set south_end  [expr {$south_left - $macro_halo}]
 
 spread_pins $west_pins [list [list 0 $core_margin 0 $notch_high 1]]
 spread_pins $notch_pins [list \
-  [list $leg $notch_high $leg $leg -1] \
-  [list $leg $leg $notch_far $leg -1]]
+  [list $leg $notch_high $leg [expr {$leg + $notch_pin_clearance}] -1] \
+  [list [expr {$leg + $notch_pin_clearance}] $leg $notch_far $leg -1]]
 spread_pins $south_pins [list [list $core_margin 0 $south_end 0 1]]

@@ -30,6 +30,11 @@ set fifo_corner_gap 12.0
 set tap_cell        TAPCELL_ASAP7_75t_R
 set tap_distance    25
 
+# Notch pins keep this far from the inside corner. Packed into the corner,
+# their routes overflowed the global route there (235 edges, 191 on M6) and
+# the repair's incremental route did not finish.
+set notch_pin_clearance 8.0
+
 # Pins on M4 along the west and notch edges, M5 along the south and notch edges
 set pin_layer_hor   M4
 set pin_layer_ver   M5
