@@ -171,7 +171,7 @@ if { $step eq "repair" } {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   if { $mode eq [lindex $repair_modes 0] } {
     repair_design
   }

@@ -49,7 +49,10 @@ report_stage_timing route_global.txt
 # from here. Hold repair on global-route parasitics made no step in 20
 # minutes on 2,811 endpoints, and switching to placement estimates for it
 # made the incremental global route below crash (signal 11 in addDirtyNet).
-global_route -start_incremental
+# Each call of global_route sets the congestion allowance anew, so the start
+# of an incremental route takes -allow_congestion too. Without it, the
+# repair's own route updates stopped on GRT-0232 at the inside corner.
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct \
   -max_iterations $repair_iterations -skip_last_gasp
@@ -60,7 +63,7 @@ estimate_parasitics -global_routing
 
 # Nets that the incremental route took a new way can break slew and
 # capacitance limits again, so they are repaired once more on their routes.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 detailed_placement
 global_connect
