@@ -75,7 +75,10 @@ upright edges and on M5 on flat edges, reaching 0.2 um into the L. The table
 below gives each port or bus with its edge, layer and the span of pin
 centres along the edge, measured from the die origin (southwest corner).
 The notch edges are the upright edge at x = 127.5 um and the flat edge at
-y = 127.5 um. A clock or reset pin sits in the middle of its edge, between
+y = 127.5 um. The flow now keeps every notch pin 8 um from the inside
+corner. The table below still comes from the first routed layout, where the
+first notch pins stood within 1 um of that corner, and ``make views-doc``
+writes it again from the next final layout. A clock or reset pin sits in the middle of its edge, between
 the bits of a bus where the span shows it.
 
 .. include:: generated/pins.rst

@@ -417,6 +417,11 @@ of rows and the corner stays open for the wires that turn between the legs.
 Each one spans a pair of M7 supply straps, which its own grid reaches
 through M6.
 
+The stash and doorbell pins run along both notch edges and keep 8 um from
+the inside corner on each. Packed into the corner, their wires met in the
+gcells there, some of which straddle the notch and have no capacity, and
+the global route overflowed (corner-route record).
+
 The logic is spread over the whole L at the block's mean density: the
 placement target density is 0.50 against a mean of 0.47 of the free area at
 global placement, so that no area packs above its share. Each port's

@@ -33,15 +33,16 @@ final layout or sign-off run exists yet, and the misses stand in
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
-| Insertion delay, port to flop | 350 ps at SS | routed: fab_clk 497.2 ps max; with the trunks: fab_clk 370.0 ps, clu_clk 271.6 ps max in the stage report on placement parasitics | `runs/2026-12-25-signoff.rst`, `runs/2026-12-25-integrated-tree.rst` |
-| Skew per domain | 80 ps | routed: fab_clk 171.1 ps; with the trunks: fab_clk 66.9 ps, clu_clk 51.3 ps at SS on placement parasitics | `runs/2026-12-25-signoff.rst`, `runs/2026-12-25-integrated-tree.rst` |
+| Insertion delay, port to flop | 350 ps at SS | routed: fab_clk 497.2 ps max; with the current trees: fab_clk 343.8 ps, clu_clk 276.3 ps max in the stage report on placement parasitics | `runs/2026-12-25-signoff.rst`, `runs/2026-12-26-clock-insertion.rst` |
+| Skew per domain | 80 ps | routed: fab_clk 171.1 ps; with the current trees: fab_clk 49.2 ps, clu_clk 30.8 ps at SS on placement parasitics | `runs/2026-12-25-signoff.rst`, `runs/2026-12-26-clock-insertion.rst` |
+| Clock-pin slew | 60 ps at TT | routed: 346 pins over, 217 ps worst; with the current trees: none over, 53.8 ps worst on placement parasitics | `runs/2026-12-25-signoff.rst`, `runs/2026-12-26-clock-insertion.rst` |
 | Utilization over the L | 53% | 53.6% on the final layout (50.9% at placement of the new floorplan) | `runs/2026-12-25-signoff.rst`, `runs/2026-12-25-logic-regions.rst` |
 | Static IR drop per rail | 3% | 1.46% VDD and 1.50% VSS at SS (sign-off); 1.03% VDD and 1.00% VSS at FF (own check), both on the routed layout | `runs/2026-12-25-signoff.rst`, `runs/2026-12-25-test-results.rst` |
 | SLVT share | 32% of cells | 7.76% of 146,645 cells on the final layout | `runs/2026-12-25-signoff.rst` |
 | Cells | about 50,000 | 126,708 synthesized, 146,241 with taps after the trunks and the tree's own repair | `runs/2026-12-25-integrated-tree.rst` |
 | Coverage, lines and branches | 90% | 100% and 100% | `runs/2026-12-25-signoff.rst` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor changes only the free delivery order of a bank | `runs/2026-12-25-signoff.rst` |
-| Global route overflow | 0 | 0 in the first pass with the stock tree; with the trunks 94 in the first pass (82 on M6) and 7 after the repair | `runs/2026-12-25-logic-regions.rst`, `runs/2026-12-25-integrated-tree.rst` |
+| Global route overflow | 0 | 0 in the first pass with the notch pins 8 um from the inside corner (235 before, all at that corner and the FIFO corner beside it); 45 in 22 gcells at the two corners after the repair | `runs/2026-12-26-corner-route.rst` |
 | Detailed routing | no violation | 57,880 after the first pass and 12,178 after the second on the new floorplan, stopped; the routed layout of the sign-off run kept 59,645 | `runs/2026-12-25-logic-regions.rst`, `runs/2026-12-25-signoff.rst` |
 
 ## Status
@@ -128,7 +129,7 @@ target check.
 | `make cts` | Clock trunks and trees, scan restitch, shift balance, then the repair in every mode |
 | `make global_route` | Global route and setup repair on its parasitics |
 | `make route` | Detailed route to the router's last pass (8 threads, about 45 GB at peak) |
-| `make eco` | Repair on extracted parasitics of the routed database, then a detailed route of the whole block along the incremental global route (no run has finished yet; the final stage reads it with `FINAL_FROM=eco`) |
+| `make eco` | Repair of func, shift and capture on parasitics extracted from the routed database, one session a mode, then a detailed route of the changed nets only and timing of every mode (not yet run to its end; the final stage reads it with `FINAL_FROM=eco`) |
 | `make final` | Fill, final database, SPEF and GDS; the router's DRC count and timing on extracted parasitics |
 | `make final_image` | Layout picture of the final database |
 | `make views` | Hand-off views: GDS, LEF, Liberty of func at SS, TT and FF and of shift and capture at SS and FF, netlist, SPEF, SDC of each mode |
