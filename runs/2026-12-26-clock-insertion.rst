@@ -307,7 +307,56 @@ from the log and ``cts.rpt`` only. That run's summary and database were
 lost, because its script was changed on disk while it ran and OpenROAD
 reads the script as it goes.
 
-5. Open
+5. Global route of the trees
+============================
+
+The trees of ``63ca7c2``, merged with the flow of commit ``0b597ea``, ran
+through the tree stage, the mode repair and the global-route stage on the
+placement of run B of the corner-route record (notch pins clear of the
+inside corner), on 4 threads, beside the detailed route of that record.
+Run C of that record is the same placement with the earlier trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier trees (corner-route run C)
+     - Trees of ``63ca7c2``
+   * - fab_clk min / mean / max, skew at SS (ps)
+     - 314.5 / 336.2 / 400.6, 86.1
+     - 288.9 / 317.5 / 342.9, 54.0
+   * - clu_clk min / mean / max, skew at SS (ps)
+     - 239.8 / 251.0 / 273.1, 33.3
+     - 231.1 / 246.6 / 261.7, 30.7
+   * - Setup WNS at SS and hold WNS at FF after the mode repair (ps)
+     - -39.5 and +1.8
+     - -47.0 and +14.5
+   * - Hold cells after the mode repair
+     - 8,717
+     - 8,797
+   * - Overflow, first global route
+     - 0
+     - 92 (91 on M6)
+   * - Setup and hold WNS, first global route (ps)
+     - -106.5 and -36.5
+     - -140.3 and -64.5
+   * - Setup WNS after the repair's setup pass (ps)
+     - -17.9 (32 endpoints)
+     - -64.0 (731 endpoints)
+
+The stage then stopped at the end of the first incremental route::
+
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (284, 221) usage=65535 limit=3400
+
+A usage of 65,535 is an edge count that went below zero, in the gcell at
+about (162, 126) um, just below the notch's flat edge. It is a fault of the
+incremental global route while the repair moves routes, not a measure of
+the design, but it stops the flow at this stage with these trees. The new
+trees add 91 overflow edges on M6, where the clock trunks and the gate
+taps' new feeds run with double spacing. The stages took 1,450 s, 706 s and
+2,685 s.
+
+6. Open
 =======
 
 - Setup at SS on ``63ca7c2`` is -96.4 ps on ``scan_out[12]``, against
@@ -328,9 +377,10 @@ reads the script as it goes.
   slows that branch's own trunk. A buffer of their own for those gate
   taps, and a faster tree below taps 8, 9 and 10, are the next levers.
   Moving the fab_clk port along the west edge was not tried.
-- Nothing was routed or extracted, so the wire of the gate taps at their
-  gates and of the split gates was not checked against the M6 overflow of
-  the integrated-tree record.
+- With these trees the global-route stage stops on ``GRT-0229`` (section
+  5), after 91 overflow edges on M6 in its first route. The feeds of the
+  gate taps at their gates and of the split gates are the likely source,
+  and were not yet traced edge by edge.
 - The repair in shift and capture modes (``repair_modes``) was not run,
   and the port-register spread (50 ps at SS) was not measured, because
   the session written for it stopped on a missing command.

@@ -126,3 +126,56 @@ um2) and the densest 20 um tile 63% (``route_density.txt``). Run C's stage took 
 5.8 GB on 6 threads. Run B took 20 s for the floorplan, 107 s for the
 power grid, 543 s for the global placement, 300 s for the placement,
 1,025 s for the tree and 682 s for the mode repair.
+
+4. Detailed route of run C
+==========================
+
+The detailed route of run C (``make route``, 8 threads) ran two full
+passes and was stopped in its third, so that the session could end between
+runs. No routed database was written. The table compares it with the route
+of the second floorplan in the logic-regions record (stock tree, the pins
+packed into the corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Logic-regions record: violations, time
+     - Run C: violations, time
+   * - First (0)
+     - 57,880, 37.8 min
+     - 53,045, 24.8 min
+   * - Second (1)
+     - 12,178, 54.2 min
+     - 10,655, 29.5 min
+
+The first pass's violations by type and layer, from the router's log::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    460      0    349      0    112      0     25      0
+   EOL                  0      0   3127      0    603      0    412      0     42      0     15      0      6
+   Metal Spacing      356      0   1166      0   2848      0    832      0    127      0     99      0     12
+   Recheck             30      0   5741      0   4412      0   1752      0    499      0    107      0     11
+   Short                0      2   3644    166   1157     49    938     49    484     30    346     17     17
+   eolKeepOut           0      0  18534      0   2017      0   2110      0    269      0     51      0     21
+
+After the second pass, 3,837 of the 10,655 are end-of-line keep-outs on
+M2 and 1,354 metal spacing on M3. The router's memory was 22.0 GB at 10%
+of the first pass, 40.7 GB at its end and 43.8 GB at the peak of the
+second pass. Sampled from the process, it is all anonymous heap (43.60 GB
+of 43.61 GB resident), and 1.4 GB went to swap while the clock-tree trial
+of the clock-insertion record ran beside it on 4 threads.
+
+5. Open
+=======
+
+- Setup at the end of the global-route stage is -252.6 ps against -17.9 ps
+  after its setup pass. The two incremental rounds after the repair moved
+  routes, and the path was not traced.
+- After the repair, 45 overflow edges stand in 22 gcells at the inside
+  corner and at the upper FIFO macro's northeast corner. Some of the
+  corner gcells straddle the notch edge and have no capacity, yet carry
+  wires.
+- The route did not converge in the session, and the ECO stage did not
+  run on it.
+

@@ -44,6 +44,9 @@ DRC do not apply before routing.
    2026-12-25  integrated-tree         clock tree  -58.7      -1.38     +15.0 (FF)   --        --     18,511 (146,241)
    2026-12-25  integrated-tree         global rt.  -27.2      -0.45     -10.1 (FF)   94 (7)    --     --
    2026-12-26  clock-insertion         clock tree  -96.4      -2.54     -18.4 (FF)   --        --     18,609 (146,811)
+   2026-12-26  corner-route (A)        global rt.  -120.0     -20.28    -58.0 (FF)   235       --     stopped in the repair
+   2026-12-26  corner-route (C)        global rt.  -252.6     -6.17     -26.1 (FF)   0 (45)    --     --
+   2026-12-26  corner-route (C)        routed      --         --        --           --        10.7k  second pass, stopped
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -68,7 +71,11 @@ the second floorplan with the clock trunks and the repair in every mode; the
 hold column of its clock-tree row holds func at FF after that repair.
 The clock-insertion row is the clock-tree stage alone on the placement of
 commit ``a0f5579``, with fab_clk at 343.8 ps of insertion at SS. One scan
-output sets its setup column.
+output sets its setup column. The corner-route rows are the global-route
+stage before (A) and after (C) the notch pins were kept clear of the inside
+corner, with the trees of the integrated-tree record. Their timing is on
+global-route parasitics, the first route's figures in row A and the end of
+the stage in row C.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),

@@ -18,18 +18,17 @@ The RTL is frozen. The last complete layout, with its GDS and one full
 `make signoff` (SIGNOFF FAIL: routing, drc, lvs, slack, clocks and
 electrical), is that of `runs/2026-12-25-signoff.rst`, routed by the
 router's first pass alone. Since then the placement density, the FIFO
-macros at the inside corner, the clock trunks, the scan restitch, the shift
-balance and the repair in every mode have changed the flow. They were run
-through global route on the frozen outline (`runs/2026-12-25-logic-regions.rst`,
-`runs/2026-12-25-integrated-tree.rst`), and a detailed route of the new
-floorplan with the stock tree was run for two passes and stopped. No new
-final layout or sign-off run exists yet, and the misses stand in
-`signoff/pending`.
+macros and the notch pins at the inside corner, the clock trees, the scan
+restitch, the shift balance and the repair in every mode have changed the
+flow. They were run through global route on the frozen outline, and the
+detailed route of the latest floorplan ran two passes and was stopped
+(`runs/2026-12-26-corner-route.rst`). No new final layout or sign-off run
+exists yet, and the misses stand in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -294.8 ps on the routed layout; -27.2 ps (TNS -0.45 ns) at global route of the new flow | `runs/2026-12-25-signoff.rst`, `runs/2026-12-25-integrated-tree.rst` |
-| Hold | 0 at every corner | -78.7 ps at FF in func and -211.2 ps at SS in shift on the routed layout; after the repair in every mode, func and capture +15.0 ps at FF and shift -1.1 ps at SS (one endpoint) on placement parasitics, -10.1 ps at FF at global route | `runs/2026-12-25-signoff.rst`, `runs/2026-12-25-integrated-tree.rst` |
+| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -294.8 ps on the routed layout; -252.6 ps (TNS -6.17 ns) at the end of the global-route stage of the latest floorplan | `runs/2026-12-25-signoff.rst`, `runs/2026-12-26-corner-route.rst` |
+| Hold | 0 at every corner | -78.7 ps at FF in func and -211.2 ps at SS in shift on the routed layout; on the latest floorplan, +1.8 ps or more in every mode at SS and FF after the repair in every mode on placement parasitics, -26.1 ps at FF at the end of the global-route stage | `runs/2026-12-25-signoff.rst`, `runs/2026-12-26-corner-route.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
@@ -43,7 +42,7 @@ final layout or sign-off run exists yet, and the misses stand in
 | Coverage, lines and branches | 90% | 100% and 100% | `runs/2026-12-25-signoff.rst` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor changes only the free delivery order of a bank | `runs/2026-12-25-signoff.rst` |
 | Global route overflow | 0 | 0 in the first pass with the notch pins 8 um from the inside corner (235 before, all at that corner and the FIFO corner beside it); 45 in 22 gcells at the two corners after the repair | `runs/2026-12-26-corner-route.rst` |
-| Detailed routing | no violation | 57,880 after the first pass and 12,178 after the second on the new floorplan, stopped; the routed layout of the sign-off run kept 59,645 | `runs/2026-12-25-logic-regions.rst`, `runs/2026-12-25-signoff.rst` |
+| Detailed routing | no violation | 53,045 after the first pass and 10,655 after the second with the notch pins clear of the corner, stopped; the routed layout of the sign-off run kept 59,645 | `runs/2026-12-26-corner-route.rst`, `runs/2026-12-25-signoff.rst` |
 
 ## Status
 
@@ -67,32 +66,45 @@ complete flow from RTL to a routed layout, GDS and hand-off views, with one
 `make signoff` run on it (`runs/2026-12-25-signoff.rst`).
 
 Open: everything listed in `signoff/pending`, whose figures come from the
-sign-off run on the first routed layout. Since that run:
+sign-off run on the first routed layout, with the later figures added.
+Since that run:
 
-- Placement is held at the block's mean density (0.50 against 0.62), and
-  the FIFO macros stand 10 um apart and 12 um from the inside corner. The
-  global route then had no overflow with the stock tree, against 331 edges
-  at the corner before the FIFO change (`runs/2026-12-25-logic-regions.rst`).
-- The detailed router's passes are no longer cut short. On the new
-  floorplan its first pass left 57,880 violations and its second 12,178;
-  the route was stopped before it converged, and no new routed layout
-  exists. Its memory peaked at 45.2 GB whatever its thread count, so the
-  route needs nearly all of a 48 GiB machine.
-- The clock trunks, the scan restitch after the tree, the shift balance on
-  the cluster controller's scan leg and the repair in every mode brought
-  fab_clk skew from 240.6 to 66.9 ps and hold to within 1.1 ps in every
-  mode on placement parasitics, and setup to -27.2 ps at global route
-  (`runs/2026-12-25-integrated-tree.rst`). fab_clk insertion is 370.0 ps
-  against 350 in the stage report, and clock-pin slew at TT is still over
-  60 ps on hundreds of flop pins (`runs/2026-12-25-clock-trunk.rst`).
-- Tie cells are now one per load and the targets check holds the frozen
-  outline in CI. The OCC simulation, the capture-mode clock report and the
-  IR drop at FF pass on the first routed layout
+- Placement is held at the block's mean density (0.50 against 0.62), the
+  FIFO macros stand 10 um apart and 12 um from the inside corner, and the
+  notch pins keep 8 um from that corner. The first global route then has
+  no overflow (235 edges with the pins packed into the corner), and 45
+  edges at the corner and the upper FIFO macro remain after the repair
+  (`runs/2026-12-26-corner-route.rst`).
+- The incremental global route starts with congestion allowed, since each
+  call of `global_route` sets the allowance anew and the repair stopped on
+  `GRT-0232` without it.
+- The detailed router's first two passes on that layout left 53,045 and
+  10,655 violations in 24.8 and 29.5 min. It was stopped, and no new
+  routed layout exists. Its memory is anonymous heap, 43.8 GB at the peak
+  on 8 threads, and an earlier route held 22 GB at 10% of its first pass
+  on both 8 and 12 threads, so the route needs nearly all of a 48 GiB
+  machine whatever its thread count.
+- Setup reads -252.6 ps at the end of the global-route stage on that
+  layout, after -17.9 ps at the end of its setup repair; the path has not
+  been traced.
+- The clock trees now meet 350 ps of fab_clk insertion (343.8 ps, skew
+  49.2 ps) with no clock pin over 60 ps at TT, on placement parasitics
+  (`runs/2026-12-26-clock-insertion.rst`). With them the first global route
+  overflows 91 edges on M6 and the stage stops on `GRT-0229`, an edge
+  count below zero in the incremental global route. The flow stops there
+  until that is resolved.
+- Each scan input drives a buffer beside its pin, and tie cells are one
+  per load. The OCC simulation, the capture-mode clock report and the IR
+  drop at FF pass on the first routed layout
   (`runs/2026-12-25-test-results.rst`).
+- The ECO stage repairs func, shift and capture in sessions of their own on
+  extracted parasitics and routes only the changed nets again. It was run
+  up to its detailed route on the first routed layout
+  (`runs/2026-12-26-eco-modes.rst`), not yet to its end, and `make signoff`
+  still takes the final layout from the detailed route.
 - The read-back of the hand-off views (`make views-check`) fails on wires
   of nine nets that reach 1.6 um into the notch and on three clock-to-output
   tables that read 7 to 13 ps early (`runs/2026-12-25-views.rst`).
-- The ECO stage has not yet run to its end on any routed database.
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
 at 1, since the timer passes no rising edge through a gate held open that
