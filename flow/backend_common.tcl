@@ -34,3 +34,25 @@ proc count_drc_violations { file_name } {
   close $handle
   return $violations
 }
+
+# Worst and total slack of the loaded mode at each corner, with the number
+# of cells whose names match a pattern, appended to a summary
+proc mode_figures { summary label mode pattern } {
+  global corner_names
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [$inst getName]] } {
+      incr cells
+    }
+  }
+  set handle [open $summary a]
+  foreach corner $corner_names {
+    set line [format "%-7s %-8s %-6s %10.1f %12.1f %10.1f %12.1f %10d" $label $mode $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min] \
+      $cells]
+    puts $handle $line
+    puts $line
+  }
+  close $handle
+}

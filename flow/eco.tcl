@@ -81,30 +81,6 @@ if { ![info exists ::env(FLOW_ECO_STEP)] } {
 set step $::env(FLOW_ECO_STEP)
 set mode $::env(FLOW_ECO_MODE)
 
-proc eco_cells { } {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match eco_* [$inst getName]] } {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc mode_figures { label } {
-  global mode corner_names summary
-  set handle [open $summary a]
-  foreach corner $corner_names {
-    set line [format "%-7s %-8s %-6s %10.1f %12.1f %10.1f %12.1f %10d" $label $mode $corner \
-      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min] \
-      [eco_cells]]
-    puts $handle $line
-    puts $line
-  }
-  close $handle
-}
-
 # A mode's constraints on extracted parasitics. The constraints are read
 # again once the parasitics exist, since the port budgets count from the
 # register nearest the mean clock arrival of the extracted tree.
@@ -162,7 +138,7 @@ if { $step eq "repair" } {
   set block [ord::get_db_block]
   read_mode $mode eco_before
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $cts_clock_layers
-  mode_figures before
+  mode_figures $summary before $mode eco_*
 
   # Nets that earlier modes changed have no wires and no extracted
   # parasitics. The incremental global route gives them estimates from their
@@ -205,7 +181,7 @@ if { $step eq "repair" } {
   global_connect
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/eco_congestion_$mode.rpt
-  mode_figures after
+  mode_figures $summary after $mode eco_*
 
   set placement_errors [check_placement -verbose -report_file_name $report_dir/eco_check.rpt]
   if { $placement_errors > 0 } {
@@ -306,7 +282,7 @@ if { $step eq "route" } {
 if { $step eq "check" } {
   read_db $build_dir/eco_routed.odb
   read_mode $mode eco
-  mode_figures check
+  mode_figures $summary check $mode eco_*
   report_checks -path_delay max -group_path_count 10 -scenes slow -digits 1 \
     > $report_dir/eco_paths_$mode.rpt
   report_checks -path_delay min -group_path_count 10 -scenes fast -digits 1 \

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir settings test.tcl]
+source $flow_dir/backend_common.tcl
 
 set modes_from [expr {[info exists ::env(FLOW_MODES_FROM)] ? $::env(FLOW_MODES_FROM) : "cts_tree"}]
 set modes_to   [expr {[info exists ::env(FLOW_MODES_TO)] ? $::env(FLOW_MODES_TO) : "cts"}]
@@ -75,35 +76,11 @@ read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc hold_buffers { } {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match hold* [$inst getName]] } {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc mode_figures { label } {
-  global mode corner_names summary
-  set handle [open $summary a]
-  foreach corner $corner_names {
-    set line [format "%-7s %-8s %-6s %10.1f %12.1f %10.1f %12.1f %10d" $label $mode $corner \
-      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min] \
-      [hold_buffers]]
-    puts $handle $line
-    puts $line
-  }
-  close $handle
-}
-
 if { $pass eq "check" } {
-  mode_figures check
+  mode_figures $summary check $mode hold*
   exit
 }
-mode_figures before
+mode_figures $summary before $mode hold*
 
 # ==============================================================================
 # Repair
@@ -173,7 +150,7 @@ detailed_placement
 optimize_mirroring
 global_connect
 estimate_parasitics -placement
-mode_figures after
+mode_figures $summary after $mode hold*
 
 set placement_errors [check_placement -verbose -report_file_name $report_dir/repair_modes_check.rpt]
 if { $placement_errors > 0 } {
