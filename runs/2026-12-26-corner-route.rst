@@ -130,9 +130,9 @@ power grid, 543 s for the global placement, 300 s for the placement,
 4. Detailed route of run C
 ==========================
 
-The detailed route of run C (``make route``, 8 threads) ran two full
-passes and was stopped in its third, so that the session could end between
-runs. No routed database was written. The table compares it with the route
+The detailed route of run C (``make route``, 8 threads) ran three full
+passes and was stopped at the start of its fourth, so that the session
+could end between runs. No routed database was written. The table compares it with the route
 of the second floorplan in the logic-regions record (stock tree, the pins
 packed into the corner).
 
@@ -148,6 +148,9 @@ packed into the corner).
    * - Second (1)
      - 12,178, 54.2 min
      - 10,655, 29.5 min
+   * - Third (2)
+     - stopped
+     - 8,734, 20.5 min
 
 The first pass's violations by type and layer, from the router's log::
 
@@ -160,7 +163,9 @@ The first pass's violations by type and layer, from the router's log::
    eolKeepOut           0      0  18534      0   2017      0   2110      0    269      0     51      0     21
 
 After the second pass, 3,837 of the 10,655 are end-of-line keep-outs on
-M2 and 1,354 metal spacing on M3. The router's memory was 22.0 GB at 10%
+M2 and 1,354 metal spacing on M3, and after the third 3,402 and 1,045 of
+8,734. The third pass removed 18% of what the second left, against 80% in
+the second, so the route was far from converging when it was stopped. The router's memory was 22.0 GB at 10%
 of the first pass, 40.7 GB at its end and 43.8 GB at the peak of the
 second pass. Sampled from the process, it is all anonymous heap (43.60 GB
 of 43.61 GB resident), and 1.4 GB went to swap while the clock-tree trial

@@ -46,7 +46,7 @@ DRC do not apply before routing.
    2026-12-26  clock-insertion         clock tree  -96.4      -2.54     -18.4 (FF)   --        --     18,609 (146,811)
    2026-12-26  corner-route (A)        global rt.  -120.0     -20.28    -58.0 (FF)   235       --     stopped in the repair
    2026-12-26  corner-route (C)        global rt.  -252.6     -6.17     -26.1 (FF)   0 (45)    --     --
-   2026-12-26  corner-route (C)        routed      --         --        --           --        10.7k  second pass, stopped
+   2026-12-26  corner-route (C)        routed      --         --        --           --        8.7k   third pass, stopped
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement

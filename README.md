@@ -42,7 +42,7 @@ exists yet, and the misses stand in `signoff/pending`.
 | Coverage, lines and branches | 90% | 100% and 100% | `runs/2026-12-25-signoff.rst` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor changes only the free delivery order of a bank | `runs/2026-12-25-signoff.rst` |
 | Global route overflow | 0 | 0 in the first pass with the notch pins 8 um from the inside corner (235 before, all at that corner and the FIFO corner beside it); 45 in 22 gcells at the two corners after the repair | `runs/2026-12-26-corner-route.rst` |
-| Detailed routing | no violation | 53,045 after the first pass and 10,655 after the second with the notch pins clear of the corner, stopped; the routed layout of the sign-off run kept 59,645 | `runs/2026-12-26-corner-route.rst`, `runs/2026-12-25-signoff.rst` |
+| Detailed routing | no violation | 53,045, 10,655 and 8,734 after the first three passes with the notch pins clear of the corner, stopped; the routed layout of the sign-off run kept 59,645 | `runs/2026-12-26-corner-route.rst`, `runs/2026-12-25-signoff.rst` |
 
 ## Status
 
@@ -78,9 +78,9 @@ Since that run:
 - The incremental global route starts with congestion allowed, since each
   call of `global_route` sets the allowance anew and the repair stopped on
   `GRT-0232` without it.
-- The detailed router's first two passes on that layout left 53,045 and
-  10,655 violations in 24.8 and 29.5 min. It was stopped, and no new
-  routed layout exists. Its memory is anonymous heap, 43.8 GB at the peak
+- The detailed router's first three passes on that layout left 53,045,
+  10,655 and 8,734 violations in 24.8, 29.5 and 20.5 min. It was stopped,
+  and no new routed layout exists. Its memory is anonymous heap, 43.8 GB at the peak
   on 8 threads, and an earlier route held 22 GB at 10% of its first pass
   on both 8 and 12 threads, so the route needs nearly all of a 48 GiB
   machine whatever its thread count.
