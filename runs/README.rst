@@ -75,7 +75,10 @@ output sets its setup column. The corner-route rows are the global-route
 stage before (A) and after (C) the notch pins were kept clear of the inside
 corner, with the trees of the integrated-tree record. Their timing is on
 global-route parasitics, the first route's figures in row A and the end of
-the stage in row C.
+the stage in row C, and its routed row counts the router's violations
+after its third pass. ``corner-route.png`` shows the macros and pins of
+run C's global-route database, with the notch pins clear of the inside
+corner (written by ``flow/image.tcl``).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
