@@ -8,6 +8,7 @@ source $settings_dir/droute.tcl
 source $settings_dir/eco.tcl
 source $settings_dir/test.tcl
 source $flow_dir/backend_common.tcl
+source $flow_dir/eco_nets.tcl
 
 set summary $report_dir/eco_modes.txt
 
@@ -83,8 +84,12 @@ set mode $::env(FLOW_ECO_MODE)
 
 # A mode's constraints on extracted parasitics. The constraints are read
 # again once the parasitics exist, since the port budgets count from the
-# register nearest the mean clock arrival of the extracted tree.
-proc read_mode { mode spef } {
+# register nearest the mean clock arrival of the extracted tree. With
+# estimate set, every net first takes a placement estimate, which also
+# prepares the estimator for the changed nets (a Steiner estimate of one net
+# without it stops on a segmentation fault in the cut resistance); the
+# extraction then replaces the estimates of the nets that it holds.
+proc read_mode { mode spef {estimate 0} } {
   global build_dir corner_names repair_mode_sdc cts_wire_layer platform_dir dont_use_cells
   set mode_sdc [file join [file dirname $::env(FLOW_SDC)] [dict get $repair_mode_sdc $mode]]
   read_sdc $mode_sdc
@@ -92,6 +97,9 @@ proc read_mode { mode spef } {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $cts_wire_layer
   set_dont_use $dont_use_cells
+  if { $estimate } {
+    estimate_parasitics -placement
+  }
   foreach corner $corner_names {
     read_spef -corner $corner $build_dir/$spef.spef
   }
@@ -124,6 +132,7 @@ if { $step eq "extract" } {
     puts $handle [list [$inst getName] {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
   close $handle
+  write_net_pins $build_dir/eco_nets_routed.txt
   extract eco_before
   file copy -force $build_dir/route.odb $build_dir/eco_repair.odb
   exit
@@ -136,8 +145,10 @@ if { $step eq "extract" } {
 if { $step eq "repair" } {
   read_db $build_dir/eco_repair.odb
   set block [ord::get_db_block]
-  read_mode $mode eco_before
+  read_mode $mode eco_before 1
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $route_clock_layers
+  set changed_nets [estimate_changed_nets $build_dir/eco_nets_routed.txt]
+  puts "ECO: $changed_nets nets changed since the route take Steiner estimates"
   mode_figures $summary before $mode eco_*
 
   # Nets that earlier modes changed have no wires and no extracted
@@ -188,6 +199,9 @@ if { $step eq "repair" } {
     global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
       -congestion_report_file $report_dir/eco_congestion_$mode.rpt
   }
+  # Legalization moved the new cells, so their nets are estimated again
+  set changed_nets [estimate_changed_nets $build_dir/eco_nets_routed.txt]
+  puts "ECO: $changed_nets nets changed since the route take Steiner estimates"
   mode_figures $summary after $mode eco_*
 
   set placement_errors [check_placement -verbose -report_file_name $report_dir/eco_check.rpt]
