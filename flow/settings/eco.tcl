@@ -12,5 +12,6 @@ set eco_repair_tns_pct   100
 set eco_iterations       1500
 
 # Routes of the changed nets, each after the one before stopped on a pin
-# without access
-set eco_route_attempts   3
+# without access. Run E's ECO stopped twice on DRT-1231 and its third
+# route ran to its end.
+set eco_route_attempts   5
