@@ -10,10 +10,9 @@ PLATFORM   := $(FLOW_HOME)/platforms/asap7
 VIEWS      := $(FLOW_BUILD)/views
 ROUTE_THREADS := 8
 
-# The final stage reads the detailed route's database, or the ECO stage's
-# with FINAL_FROM=eco. The ECO stage joins the chain once a run of it has
-# been read.
-FINAL_FROM ?= route
+# The final stage reads the ECO stage's database, or the detailed route's
+# with FINAL_FROM=route.
+FINAL_FROM ?= eco
 export FLOW_FINAL_FROM := $(FINAL_FROM)
 
 # ==============================================================================
