@@ -71,6 +71,111 @@ dict for {pitch masters} $masters_of_pitch {
 pdngen
 
 # ==============================================================================
+# Pins clear of the straps
+# ==============================================================================
+
+# The pins are spread on the track grid before the grid exists, and the M5
+# straps run to the core's edge, which along the notch's lower edge is the
+# die's. Three stash_data pins of run F lay on strap ends there, and the
+# sign-off's trace of the GDS found them shorted to VDD (hub-route record of
+# 2026-12-26). A pin that touches or comes within the layer's spacing of a
+# supply shape on its own layer moves along its edge to the nearest track
+# that is clear of supply shapes and of the other pins.
+proc clear_pins_of_straps { } {
+  set block [ord::get_db_block]
+  set supply [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] || [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] } {
+          continue
+        }
+        dict lappend supply [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set pins [dict create]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend pins [[$box getTechLayer] getName] \
+          [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set moved 0
+  set moved_boxes {}
+  dict for {layer_name boxes} $pins {
+    if { ![dict exists $supply $layer_name] } {
+      continue
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set space [$layer getSpacing]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set blocked [dict get $supply $layer_name]
+    foreach pin $boxes {
+      lassign $pin name x1 y1 x2 y2
+      set others $moved_boxes
+      foreach other $boxes {
+        if { [lindex $other 0] ne $name } {
+          lappend others [lrange $other 1 4]
+        }
+      }
+      set found 0
+      for {set k 0} {$k <= 40 && !$found} {incr k} {
+        foreach shift [lsort -unique [list [expr {$k * $step}] [expr {-$k * $step}]]] {
+          set dx [expr {$vertical ? $shift : 0}]
+          set dy [expr {$vertical ? 0 : $shift}]
+          set box [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+          if { ![box_near $box $blocked $space] && ![box_near $box $others $space] } {
+            set found 1
+            break
+          }
+        }
+      }
+      if { !$found } {
+        error "pin $name: no track clear of the supply shapes within 40 tracks"
+      }
+      if { $shift != 0 } {
+        lassign $box nx1 ny1 nx2 ny2
+        place_pin -pin_name $name -layer $layer_name \
+          -location [list [micron [expr {($nx1 + $nx2) / 2}]] [micron [expr {($ny1 + $ny2) / 2}]]] \
+          -pin_size [list [micron [expr {$nx2 - $nx1}]] [micron [expr {$ny2 - $ny1}]]] -placed_status
+        puts "Pin $name moved [micron $shift] um along its edge, clear of the supply shapes on $layer_name"
+        lappend moved_boxes $box
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+# True when box comes within space of any of boxes
+proc box_near { box boxes space } {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other ox1 oy1 ox2 oy2
+    if { $x1 < $ox2 + $space && $ox1 < $x2 + $space && $y1 < $oy2 + $space && $oy1 < $y2 + $space } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved_pins [clear_pins_of_straps]
+puts "$moved_pins pins moved clear of the supply shapes"
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 
