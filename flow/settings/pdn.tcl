@@ -21,11 +21,14 @@ set macro_m5_pitch  2.4
 # straps at 1.6 um took 42% of its tracks across the FIFO column, where the
 # first global route of the clock-insertion trees overflowed and a clock
 # trunk net took 274 um of route for 94 um between its pins. The FIFOs take
-# the core's pitch.
+# the core's pitch, except the address FIFO, where the sign-off read the
+# block's worst static drop at that pitch in run F (3.05% of VDD and 3.02%
+# of VSS at SS, against 3%; hub-route record of 2026-12-26). It takes half
+# the core's pitch, one extra pair between two of the core's.
 set small_macro_m6_pitch {
   fakeram7_64x28    1.6
   fakeregfile_64x64 5.4
-  fakeregfile_32x46 5.4
+  fakeregfile_32x46 2.7
 }
 set pdn_halo        0.5
 
