@@ -18,18 +18,25 @@ set summary $report_dir/eco_modes.txt
 
 # Each mode is repaired in a session of its own, as after the tree, on the
 # parasitics extracted from the routed database. The changed nets are then
-# routed again in one session, and a last round of sessions extracts the
-# result and times every mode once more.
+# routed again in one session, and a last set of sessions extracts the
+# result and times every mode once more. The repair times the nets that it
+# changes on estimates, and routed among finished wires they come out
+# slower: in run F's first round a net of the setup repair took 33.9 fF and
+# 90.7 ps of wire delay against 23.9 fF and 38.1 ps estimated, and setup
+# read -73.9 ps after the route against -18.6 ps at the end of the repair
+# (hub-route record of 2026-12-26). Each round therefore starts from the
+# routed and extracted result of the one before, for at most eco_rounds
+# rounds, and the stage ends early once every mode meets setup and hold.
 if { ![info exists ::env(FLOW_ECO_STEP)] } {
   set handle [open $summary w]
   puts $handle [format "%-7s %-8s %-6s %10s %12s %10s %12s %10s" Pass Mode Corner \
     "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "ECO cells"]
   close $handle
 
-  proc session { step {mode ""} {log ""} } {
+  proc session { step round {mode ""} {log ""} } {
     global thread_count
-    puts "== ECO $step $mode"
-    set command [list env FLOW_ECO_STEP=$step FLOW_ECO_MODE=$mode \
+    puts "== ECO round $round: $step $mode"
+    set command [list env FLOW_ECO_STEP=$step FLOW_ECO_ROUND=$round FLOW_ECO_MODE=$mode \
       openroad -exit -no_init -threads $thread_count [info script]]
     if { $log eq "" } {
       exec {*}$command >@ stdout 2>@ stderr
@@ -38,49 +45,69 @@ if { ![info exists ::env(FLOW_ECO_STEP)] } {
     }
   }
 
-  session extract
-  foreach mode $repair_modes {
-    session repair $mode
-  }
-
-  # A detailed route on a routed block can stop on a pin with no access point
-  # left (DRT-1231), on a net that was not touched. The nets of the cells it
-  # names lose their wires too, and the route is run again.
-  set log [file join $build_dir logs eco_route.log]
-  file delete -force $report_dir/eco_unreachable.txt
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {session route "" $log} message]
-    puts [exec tail -n 12 $log]
-    if { !$failed } {
-      break
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    session extract $round
+    foreach mode $repair_modes {
+      session repair $round $mode
     }
-    set pins {}
-    if { [file exists $log] } {
-      set handle [open $log]
-      foreach line [split [read $handle] "\n"] {
-        if { [string match "*DRT-1231*" $line] || [string match "*No access point for*" $line] } {
-          lappend pins $line
-        }
+
+    # A detailed route on a routed block can stop on a pin with no access
+    # point left (DRT-1231), on a net that was not touched. The nets of the
+    # cells it names lose their wires too, and the route is run again.
+    set log [file join $build_dir logs eco_route_$round.log]
+    file delete -force $report_dir/eco_unreachable.txt
+    for {set attempt 1} {1} {incr attempt} {
+      set failed [catch {session route $round "" $log} message]
+      puts [exec tail -n 12 $log]
+      if { !$failed } {
+        break
       }
+      set pins {}
+      if { [file exists $log] } {
+        set handle [open $log]
+        foreach line [split [read $handle] "\n"] {
+          if { [string match "*DRT-1231*" $line] || [string match "*No access point for*" $line] } {
+            lappend pins $line
+          }
+        }
+        close $handle
+      }
+      if { [llength $pins] == 0 || $attempt >= $eco_route_attempts } {
+        error "ECO route failed after $attempt attempts: $message"
+      }
+      set handle [open $report_dir/eco_unreachable.txt a]
+      puts $handle [join $pins "\n"]
       close $handle
     }
-    if { [llength $pins] == 0 || $attempt >= $eco_route_attempts } {
-      error "ECO route failed after $attempt attempts: $message"
-    }
-    set handle [open $report_dir/eco_unreachable.txt a]
-    puts $handle [join $pins "\n"]
-    close $handle
-  }
 
-  foreach mode $repair_modes {
-    session check $mode
+    foreach mode $repair_modes {
+      session check $round $mode
+    }
+
+    # Every mode and corner of this round's check, setup and hold
+    set worst {}
+    set handle [open $summary]
+    foreach line [split [read $handle] "\n"] {
+      if { [lindex $line 0] eq "check$round" } {
+        lappend worst [lindex $line 3] [lindex $line 5]
+      }
+    }
+    close $handle
+    if { [llength $worst] != 2 * [llength $corner_names] * [llength $repair_modes] } {
+      error "ECO round $round: the summary holds [llength $worst] check figures"
+    }
+    if { [tcl::mathfunc::min {*}$worst] >= 0.0 } {
+      break
+    }
   }
+  file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb
   puts [exec cat $summary]
   exit
 }
 
 set step $::env(FLOW_ECO_STEP)
 set mode $::env(FLOW_ECO_MODE)
+set round $::env(FLOW_ECO_ROUND)
 
 # A mode's constraints on extracted parasitics. The constraints are read
 # again once the parasitics exist, since the port budgets count from the
@@ -125,7 +152,8 @@ read_libraries
 # The list of cells as routed, to find the cells that the repair adds,
 # resizes or moves
 if { $step eq "extract" } {
-  read_db $build_dir/route.odb
+  set base [expr {$round == 1 ? "route" : "eco_routed"}]
+  read_db $build_dir/$base.odb
   set block [ord::get_db_block]
   set handle [open $build_dir/eco_cells_routed.txt w]
   foreach inst [$block getInsts] {
@@ -134,7 +162,7 @@ if { $step eq "extract" } {
   close $handle
   write_net_pins $build_dir/eco_nets_routed.txt
   extract eco_before
-  file copy -force $build_dir/route.odb $build_dir/eco_repair.odb
+  file copy -force $build_dir/$base.odb $build_dir/eco_repair.odb
   exit
 }
 
@@ -149,7 +177,7 @@ if { $step eq "repair" } {
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $route_clock_layers
   set changed_nets [estimate_changed_nets $build_dir/eco_nets_routed.txt]
   puts "ECO: $changed_nets nets changed since the route take Steiner estimates"
-  mode_figures $summary before $mode eco_*
+  mode_figures $summary before$round $mode eco_*
 
   # Nets that earlier modes changed have no wires and no extracted
   # parasitics. The incremental global route gives them estimates from their
@@ -162,8 +190,14 @@ if { $step eq "repair" } {
   if { $mode eq [lindex $repair_modes 0] } {
     repair_design_held
   }
+  # From the second round on, the rebuffering of a net from its guides
+  # stopped on RSZ-0074 in run F (route to 1 of 2 pins, on a net whose three
+  # pins share two gcells), so those rounds size, swap and clone but do not
+  # buffer. Guides from a fresh full global route did not help, and with
+  # them the route of the changed nets found 4 million violations.
+  set buffering [expr {$round == 1 ? {} : {-skip_buffering}}]
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns_pct \
-    -max_iterations $eco_iterations -skip_last_gasp -skip_buffer_removal -verbose
+    -max_iterations $eco_iterations -skip_last_gasp -skip_buffer_removal {*}$buffering -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_pct \
     -max_iterations $eco_iterations -verbose
 
@@ -202,7 +236,7 @@ if { $step eq "repair" } {
   # Legalization moved the new cells, so their nets are estimated again
   set changed_nets [estimate_changed_nets $build_dir/eco_nets_routed.txt]
   puts "ECO: $changed_nets nets changed since the route take Steiner estimates"
-  mode_figures $summary after $mode eco_*
+  mode_figures $summary after$round $mode eco_*
 
   set placement_errors [check_placement -verbose -report_file_name $report_dir/eco_check.rpt]
   if { $placement_errors > 0 } {
@@ -303,14 +337,11 @@ if { $step eq "route" } {
 if { $step eq "check" } {
   read_db $build_dir/eco_routed.odb
   read_mode $mode eco
-  mode_figures $summary check $mode eco_*
+  mode_figures $summary check$round $mode eco_*
   report_checks -path_delay max -group_path_count 10 -scenes slow -digits 1 \
     > $report_dir/eco_paths_$mode.rpt
   report_checks -path_delay min -group_path_count 10 -scenes fast -digits 1 \
     >> $report_dir/eco_paths_$mode.rpt
-  if { $mode eq [lindex $repair_modes end] } {
-    file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb
-  }
   exit
 }
 

@@ -15,3 +15,7 @@ set eco_iterations       1500
 # without access. Run E's ECO stopped twice on DRT-1231 and its third
 # route ran to its end.
 set eco_route_attempts   5
+
+# Rounds of repair, route and extraction, each from the result of the one
+# before, until every mode meets setup and hold
+set eco_rounds           3
