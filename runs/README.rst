@@ -53,14 +53,19 @@ DRC do not apply before routing.
    2026-12-26  route-repair (E)        routed      -108.6     -16.77    -63.6 (FF)   --        14     52 passes, one net
    2026-12-26  route-repair (E, ECO)   routed      -108.1     -19.48    -20.5 (FF)   --        14     +2,966 ECO cells
    2026-12-26  clock-hubs (3)          global rt.  -80.0      --        -38.9 (FF)   --        --     fab 79.0 ps skew
+   2026-12-26  hub-route (F)           clock tree  -40.2      -2.23     -18.4 (FF)   --        --     fab 51.0 ps skew
+   2026-12-26  hub-route (F)           global rt.  -30.8      -0.42     -7.3 (FF)    160 (3D)  --     fab 60.8 ps skew
+   2026-12-26  hub-route (F)           routed      -117.2     -7.58     -35.7 (FF)   --        0      48 passes
+   2026-12-26  hub-route (F, ECO)      routed      -73.9      -6.44     +4.3 (FF)    --        0      +254 ECO cells,
+                                                                                                      fab 92.1 ps skew
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
 on are on the frozen RTL and the fixed outline (284 um box, 156.5 um notch).
 
 The layout picture of the placed design (freeze-placement, 284 um L) is
-``place.png``, that of the routed final database (detailed-route)
-``final.png``, and ``cts.png`` shows the cell density after the clock-tree
+``place.png``, that of the final database of run F (hub-route, after its
+ECO) ``final.png``, that of run F's detailed route ``hub-route.png``, and ``cts.png`` shows the cell density after the clock-tree
 stage of the integrated-tree run, on the second floorplan (written by
 ``flow/image.tcl``). Timing in the clock-tree rows and the routed rows is on
 propagated clocks, from placement parasitics (clock tree), global-route
