@@ -98,7 +98,7 @@ had 137.6 ps of skew on the routes, which an ECO cannot take back. The
 figures of run F below are the ones that count.
 
 3. Results of run F
-==================
+===================
 
 Setup is at SS and hold at FF. The tree stage reads placement estimates,
 the global-route stage global-route parasitics, and the routed and ECO rows
