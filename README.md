@@ -20,8 +20,9 @@ violation, one ECO round in every mode, the final stage and one full
 `make signoff` on it: SIGNOFF FAIL, 21 checks passed; failed: ir, drc (a
 stale pending row only); open: routing, lvs, slack, clocks, electrical
 (figures below, the open items in `signoff/pending`). The flow has changed since in the
-ECO stage (rounds) and in the power grid (pins clear of the straps), and
-those changes have not yet run through the whole chain.
+ECO stage (rounds) and in the power grid (pins clear of the straps, the
+address FIFO's straps at 2.7 um), and those changes have not yet run
+through the whole chain.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
