@@ -326,7 +326,11 @@ tolerance).
 
 - A full chain with the pins clear of the straps, the address FIFO's
   straps at 2.7 um and the ECO in rounds, through ``make`` and with the
-  loop that runs the rounds.
+  loop that runs the rounds. ``make place`` at commit ``d8dd2ad`` ran the
+  first stages of it in the main build folder (pdn 99 s, global placement
+  514 s): six pins moved, and the placement reads -25.8 ps of setup at SS
+  (TNS -0.81 ns) and -11.9 ps of hold at FF before the tree, against
+  -10.6 ps for run D's placement.
 - Setup after the route: the routed layout loses 86 ps against the end of
   the global-route stage.
 - fab_clk: one leaf that straddles the FIFO macros holds the latest sinks.
