@@ -58,14 +58,20 @@ DRC do not apply before routing.
    2026-12-26  hub-route (F)           routed      -117.2     -7.58     -35.7 (FF)   --        0      48 passes
    2026-12-26  hub-route (F, ECO)      routed      -73.9      -6.44     +4.3 (FF)    --        0      +254 ECO cells,
                                                                                                       fab 92.1 ps skew
+   2026-12-26  empty-build (G)         clock tree  -42.5      -1.73     -24.7 (FF)   --        --     fab 60.9 ps skew
+   2026-12-26  empty-build (G)         global rt.  -11.0      -0.26     -19.7 (FF)   0         --     fab 107.5 ps skew
+   2026-12-26  empty-build (G)         routed      -98.5      -3.62     -7.5 (FF)    --        0      56 passes
+   2026-12-26  empty-build (G, ECO)    routed      -34.4      -0.46     +5.4 (FF)    --        0      +87 ECO cells,
+                                                                                                      fab 75.4 ps skew
+   2026-12-26  empty-build (split)     global rt.  -5.7       -0.03     -3.4 (FF)    0         --     fab 73.2 ps skew
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
 on are on the frozen RTL and the fixed outline (284 um box, 156.5 um notch).
 
 The layout picture of the placed design (freeze-placement, 284 um L) is
-``place.png``, that of the final database of run F (hub-route, after its
-ECO) ``final.png``, that of run F's detailed route ``hub-route.png``, and ``cts.png`` shows the cell density after the clock-tree
+``place.png``, that of the final database of run G (empty-build, after
+its ECO) ``final.png``, that of run F's detailed route ``hub-route.png``, and ``cts.png`` shows the cell density after the clock-tree
 stage of the integrated-tree run, on the second floorplan (written by
 ``flow/image.tcl``). Timing in the clock-tree rows and the routed rows is on
 propagated clocks, from placement parasitics (clock tree), global-route
