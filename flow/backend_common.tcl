@@ -128,6 +128,60 @@ proc buffer_input_ports { cell } {
   return $buffered
 }
 
+# Each output port driven from beside its pin. A port buffer that placement
+# took away from its pin is moved back to it, and a port driven straight
+# from logic, such as a scan output after the chains were stitched, gets a
+# buffer of its own. Returns the counts of buffers added and moved.
+proc buffer_output_ports { cell reach } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set added 0
+  set moved 0
+  foreach port [$block getBTerms] {
+    if { [$port getIoType] ne "OUTPUT" || [$port getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set net [$port getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
+      }
+    }
+    if { [llength $drivers] != 1 || [string match TIE* [[[lindex $drivers 0] getMaster] getName]] } {
+      continue
+    }
+    set pin_box [$port getBBox]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 1000)}]
+    set driver [lindex $drivers 0]
+    if { [llength [$net getITerms]] == 1 && [string match BUF* [[$driver getMaster] getName]] } {
+      lassign [$driver getLocation] driver_x driver_y
+      if { abs($driver_x - $x) + abs($driver_y - $y) > $limit } {
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr moved
+      }
+      continue
+    }
+    set tag [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_buf_${tag}]
+    set output [odb::dbNet_create $block port_net_${tag}]
+    $port disconnect
+    $port connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return [list $added $moved]
+}
+
 # ==============================================================================
 # Design rule repair on nets that case analysis holds
 # ==============================================================================

@@ -54,6 +54,7 @@ if { ![info exists ::env(FLOW_ECO_STEP)] } {
     # A detailed route on a routed block can stop on a pin with no access
     # point left (DRT-1231), on a net that was not touched. The nets of the
     # cells it names lose their wires too, and the route is run again.
+    file mkdir [file join $build_dir logs]
     set log [file join $build_dir logs eco_route_$round.log]
     file delete -force $report_dir/eco_unreachable.txt
     for {set attempt 1} {1} {incr attempt} {

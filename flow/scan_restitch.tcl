@@ -349,6 +349,15 @@ while { [llength $pending] > 0 } {
 estimate_parasitics -placement
 puts "Input ports buffered: [buffer_input_ports $input_port_buffer]"
 
+# Output port buffers
+# The chains end on their scan output ports with no buffer, up to 229 um of
+# wire from the last flop, and placement took some port buffers of the
+# functional outputs 73 to 147 um from their pins. The timing models of the
+# hand-off views carry no wire after the driver, so such a port read up to
+# 14 ps early in them.
+lassign [buffer_output_ports $input_port_buffer $output_port_reach] added moved
+puts "Output port buffers: $added added, $moved moved to their pins"
+
 # ==============================================================================
 # Trace and reports
 # ==============================================================================

@@ -37,5 +37,7 @@ set mend_cells_max        6
 set mend_endpoints        100
 
 # Buffer between an input port that buffer_ports left (scan inputs, inputs
-# under case analysis) and its loads
+# under case analysis) and its loads, and between a scan output and its
+# flop. An output port's driver sits within the reach (um) of its pin.
 set input_port_buffer     BUFx2_ASAP7_75t_R
+set output_port_reach     10.0

@@ -20,6 +20,9 @@ set compared_ports {
     stash_data[64]   clu_clk  out
     db_valid         clu_clk  out
     db_lines[7]      clu_clk  out
+    db_mailbox[3]    clu_clk  out
+    stash_data[95]   clu_clk  out
+    stash_data[113]  clu_clk  out
   }
   capture {
     ing0_valid       fab_clk  in
