@@ -288,6 +288,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Tree nets spread too wide
+# Around the FIFO column, where flops are sparse, the tree builder's leaves
+# took 30 sinks over up to 76 um (half perimeter), and a buffer above them
+# drove 15 leaves over 63 by 34 um, its farthest leaf 60 ps down its wire on
+# run G's global route. Such a net, of a leaf or of a level above, is halved
+# at its median across the wider side, and each half gets a buffer at its
+# own centre.
+set split_count 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_leaf_* [$inst getName]] && ![regexp {^clkbuf_\d+_\d+__f_} [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  lassign [sink_extent $sinks] width height
+  if { [llength $sinks] < 4 || $width + $height <= $cts_split_span * [$block getDbUnitsPerMicron] } {
+    continue
+  }
+  set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set middle [expr {[llength $sinks] / 2}]
+  set near [lrange $sinks 0 [expr {$middle - 1}]]
+  set far [lrange $sinks $middle end]
+  set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  set net [odb::dbNet_create $block [$inst getName]_split_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach pair [list [list $inst $near] [list $buffer $far]] {
+    lassign $pair cell group
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    lassign [row_point_near $x $y] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr split_count
+}
+puts "Split $split_count tree nets wider than $cts_split_span um"
+
 # The long-wire repair takes its buffer from the signal list, so any tree
 # buffer outside SLVT is swapped for the SLVT cell of the same size.
 set swapped 0

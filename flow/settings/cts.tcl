@@ -53,6 +53,10 @@ set cts_cluster_diameter      40
 set cts_gate_cluster_size     8
 set cts_gate_cluster_diameter 60
 
+# A net of the tree builder whose loads span more than this many microns
+# (half perimeter) is split in two
+set cts_split_span            45.0
+
 # Macro clock pins, each on a buffer of its own beside the pin
 set macro_clock_pins   {clk wclk rclk}
 set cts_macro_buffer   BUFx8_ASAP7_75t_SL
