@@ -45,6 +45,7 @@ if { ![info exists ::env(FLOW_ECO_STEP)] } {
     }
   }
 
+  set best_round 0
   for {set round 1} {$round <= $eco_rounds} {incr round} {
     session extract $round
     foreach mode $repair_modes {
@@ -97,11 +98,26 @@ if { ![info exists ::env(FLOW_ECO_STEP)] } {
     if { [llength $worst] != 2 * [llength $corner_names] * [llength $repair_modes] } {
       error "ECO round $round: the summary holds [llength $worst] check figures"
     }
-    if { [tcl::mathfunc::min {*}$worst] >= 0.0 } {
+    # A round without buffering can end worse than the one before (run G:
+    # -20.1 ps after the first round, -34.9 ps after the second), so the
+    # best round is kept and the rounds stop at the first that does not
+    # improve on it.
+    set round_worst [tcl::mathfunc::min {*}$worst]
+    if { $best_round == 0 || $round_worst > $best_worst } {
+      file copy -force $build_dir/eco_routed.odb $build_dir/eco_best.odb
+      set best_worst $round_worst
+      set best_round $round
+    } else {
+      break
+    }
+    if { $round_worst >= 0.0 } {
       break
     }
   }
-  file rename -force $build_dir/eco_routed.odb $build_dir/eco.odb
+  file rename -force $build_dir/eco_best.odb $build_dir/eco.odb
+  set handle [open $summary a]
+  puts $handle "Kept round $best_round, worst slack [format %.1f $best_worst] ps"
+  close $handle
   puts [exec cat $summary]
   exit
 }
