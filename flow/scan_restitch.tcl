@@ -26,6 +26,36 @@ proc has_loads { net } {
   return 0
 }
 
+# Whether a net reaches the given port through buffers and nothing else.
+# A repair buffer on the last flop's net can drive the scan output and
+# functional loads together, and moving its input to another flop moved
+# those loads with it (run G: 185 registers of a matcher read the wrong
+# flop, and the gate-level simulation of the final netlist failed).
+proc feeds_only_port { net port } {
+  set found 0
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if { $bterm ne $port } {
+        return 0
+      }
+      set found 1
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL" } {
+        return 0
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $found
+}
+
 # Loads that a scan net reaches through buffers: SI pins, scan outputs and
 # the buffers passed on the way
 proc scan_net_loads { net } {
@@ -104,8 +134,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
          || [[$inst findITerm Y] getNet] eq "NULL" } {
       continue
     }
-    if { [lsearch -exact [lindex [scan_net_loads [[$inst findITerm Y] getNet]] 0] \
-            [$block findBTerm "scan_out\[$index\]"]] >= 0 } {
+    if { [feeds_only_port [[$inst findITerm Y] getNet] [$block findBTerm "scan_out\[$index\]"]] } {
       set tail $iterm
     }
   }
