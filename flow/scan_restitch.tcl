@@ -26,6 +26,36 @@ proc has_loads { net } {
   return 0
 }
 
+# Whether a net reaches the given port through buffers and nothing else.
+# A repair buffer on the last flop's net can drive the scan output and
+# functional loads together, and moving its input to another flop moved
+# those loads with it (run G: 185 registers of a matcher read the wrong
+# flop, and the gate-level simulation of the final netlist failed).
+proc feeds_only_port { net port } {
+  set found 0
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if { $bterm ne $port } {
+        return 0
+      }
+      set found 1
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL" } {
+        return 0
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $found
+}
+
 # Loads that a scan net reaches through buffers: SI pins, scan outputs and
 # the buffers passed on the way
 proc scan_net_loads { net } {
@@ -104,8 +134,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
          || [[$inst findITerm Y] getNet] eq "NULL" } {
       continue
     }
-    if { [lsearch -exact [lindex [scan_net_loads [[$inst findITerm Y] getNet]] 0] \
-            [$block findBTerm "scan_out\[$index\]"]] >= 0 } {
+    if { [feeds_only_port [[$inst findITerm Y] getNet] [$block findBTerm "scan_out\[$index\]"]] } {
       set tail $iterm
     }
   }
@@ -348,6 +377,15 @@ while { [llength $pending] > 0 } {
 # beside its pin.
 estimate_parasitics -placement
 puts "Input ports buffered: [buffer_input_ports $input_port_buffer]"
+
+# Output port buffers
+# The chains end on their scan output ports with no buffer, up to 229 um of
+# wire from the last flop, and placement took some port buffers of the
+# functional outputs 73 to 147 um from their pins. The timing models of the
+# hand-off views carry no wire after the driver, so such a port read up to
+# 14 ps early in them.
+lassign [buffer_output_ports $input_port_buffer $output_port_reach] added moved
+puts "Output port buffers: $added added, $moved moved to their pins"
 
 # ==============================================================================
 # Trace and reports
