@@ -176,8 +176,107 @@ estimated fab_clk at 378.7 ps and 107.5 ps. The layout picture of the
 final database is ``final.png``.
 
 The views, ``signoff run`` and the own checks of ``make signoff`` started
-on this layout at 00:05 UTC; their results are not part of this version
-of the record.
+on this layout at 00:05 UTC.
+
+5.1 The final netlist does not match the RTL
+--------------------------------------------
+
+The sign-off's equivalence and gate-level simulation fail on run G's final
+netlist, and with them the comparison against the RTL, the power run and
+the IR drop, which need the workload to pass:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 459 s
+         fail registers: 185 of 19254 registers' next states differ from the synthesised
+         netlist: gen_port[2].u_match.stage1_addr[1]_reg, gen_port[2].u_match.stage1_group_hit[0]_reg, ...
+   FAIL  gatesim      11 of 22 items passed, 1261 s
+         fail final/test=latency: ... BENCH FAIL: 1856 faults, first: 642.640 ns: unexpected
+         line 0x1b00080ce at the stash port
+   FAIL  rtl          3 of 6 items passed, 2332 s
+   ERROR power        0 of 1 items passed, 2381 s
+         error run: the workload test=workload fails on the final netlist
+
+The bench expected line 0x1b00080cc and saw 0x1b00080ce: bit 1 of the line
+address. The 185 registers are port 2's matcher stage (stage1_prefix,
+stage1_hit, stage1_group_hit, stage1_addr), and the data input of
+``gen_port[2].u_match.stage1_addr[1]_reg`` traced back through the
+databases of the stages reads:
+
+.. code-block:: text
+
+   place.odb     ... wire35591/Y (net scan_out[5]) <- wire35592 <- gen_port[2].u_ing.in_addr[1]_reg/QN
+   cts_tree.odb  ... wire35591/Y (net scan_out[5]) <- wire35592 <- gen_port[2].u_ing.gen_slot[2].data[14]_reg/QN
+
+Placement's design repair had buffered the net of ``in_addr[1]_reg``, the
+last flop of chain 5, so that ``wire35591`` drove the scan output and, on
+the same net, the matcher's address bit. The restitch moved the input of
+the buffer that leads to the scan output over to the new last flop of the
+chain, which took the functional loads behind that buffer along. The
+restitch's walk toward the scan output passes buffers and notes only SI
+pins and scan outputs, so it never saw those loads. Chains 3 and 5 end
+this way in run G (``scan_out[3]`` and ``scan_out[5]`` drive logic inside
+the block on the final layout, no port does in run F). Every stage after
+the tree timed and routed the wrong netlist without noticing, since none of
+the flow's own checks compares function after the tree stage; the sign-off
+equivalence is that check.
+
+The restitch now moves a buffer only when it feeds the scan output and
+nothing else, and the port itself otherwise (later commit). A tree stage
+on run G's placement with that change and the other later commits is in
+section 6.
+
+5.2 Checks on the layout
+------------------------
+
+.. code-block:: text
+
+   OPEN  slack        64 of 66 items passed, 3039 s
+         fail setup/func/SS: -0.034373 ns (at least 0), _230400_/QN to
+         gen_bank[5].u_bank.in_held_reg/D; 52 of 40002 endpoints miss, by 0.458 ns in all
+   OPEN  electrical   18 of 19 items passed, 3034 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[3]
+   FAIL  lvs          7 of 8 items passed, 2745 s
+         fail pending/*: nothing fails under the pending row dryas_msf:lvs: remove the row
+
+Hold passes in every mode. The four pins over the slew limit on run F are
+gone; the one electrical item left is ``scan_out[3]``, whose port net
+drives logic inside the block after the restitch fault. The six stash_data
+pins moved clear of the VDD straps leave LVS with nothing but its stale
+pending row, which is removed.
+
+The other checks of the command (DRC, routing, clocks, crossings and the
+constraint checks) had not ended when this version of the record was
+written.
+
+The own checks all pass on run G's final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - CLOCKS
+     - fab_clk 269.0 / 309.1 / 344.4 ps with 75.4 ps of skew at SS and
+       77.6 ps at FF; clu_clk 271.5 ps and 40.2 ps at SS
+   * - IR_FF
+     - 1.31% of VDD at ``u_fifo.u_data_hi.u_ram``, 1.29% of VSS at
+       ``u_fifo.u_addr.u_ram`` (99.7% of the flops from the workload of the
+       RTL bench)
+   * - SLVT
+     - 8.61% of cells
+   * - TARGETS
+     - 52.7% over the L, 16 of 16 chains, pins, keep-outs, layers
+   * - OCC, CAPTURE_CLOCKS, SCAN, XPROP
+     - pass (16,687 flop and 15 macro clock pins through ``u_occ_fab``,
+       2,547 and 3 through ``u_occ_clu``)
+
+The IR drop at FF uses the activity of the RTL bench, so the netlist fault
+does not reach it. The read-back of the views passes for the LEF, the GDS,
+the constraints and the capture models. It fails on the shift models
+(``scan_out[0]``, [7] and [15], 5.7 to 7.5 ps early at SS) and now also on
+the func models (``ahb_hreadyout``, 8.4 ps early at SS), whose driver is a
+repeater 72 um from its pin (section 6).
 
 6. Side runs
 ============
@@ -258,6 +357,15 @@ scan output a buffer at its pin and moves port buffers back to their pins
 also held the leaf split), and
 the read-back compares those three ports as well. Neither has run through
 the chain.
+
+Restitch. A tree stage on run G's placement at the commits after it (the
+restitch that moves a buffer only when it feeds nothing but the scan
+output, the split of wide tree nets, the output port buffers) traced the
+data input of ``gen_port[2].u_match.stage1_addr[1]_reg`` back to
+``gen_port[2].u_ing.in_addr[1]_reg`` again, as on the placement, and left
+no output port with a load inside the block. Its clock table after the
+tree stage: fab_clk 259.6 / 302.8 / 324.7 ps (65.1 ps of skew), clu_clk
+263.9 ps (35.4 ps); setup -42.8 ps, hold -23.0 ps. It ran no further.
 
 7. Left open
 ============

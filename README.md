@@ -14,34 +14,37 @@ in the cluster clock domain, with per-mailbox doorbells. It is one flat block,
 
 The table gives each target of the block owner's requirements against the
 latest measurement and the run that made it. The design is not signed off.
-The RTL is frozen. The latest complete layout is run F of
-`runs/2026-12-26-hub-route.rst`: the clock hubs, a detailed route with no
-violation, one ECO round in every mode, the final stage and one full
-`make signoff` on it: SIGNOFF FAIL, 21 checks passed; failed: ir, drc (a
-stale pending row only); open: routing, lvs, slack, clocks, electrical
-(figures below, the open items in `signoff/pending`). The flow has changed since in the
-ECO stage (rounds) and in the power grid (pins clear of the straps, the
-address FIFO's straps at 2.7 um), and those changes have not yet run
+The RTL is frozen. The latest complete layout is run G of
+`runs/2026-12-26-empty-build.rst`, built by one `make signoff` from an empty
+build folder at commit `6a31cee`: a detailed route with no violation, three
+ECO rounds, and both clock trees inside their insertion and skew limits.
+Its final netlist does not match the RTL: the scan restitch of the tree
+stage moved the functional loads of a repair buffer on two scan outputs to
+another flop, and the sign-off's equivalence, gate-level simulation, RTL
+comparison, power run and IR drop fail on it. The restitch is fixed in a
+later commit, with the split of wide clock-tree nets, buffers beside the
+output pins and an ECO that keeps its best round; none of these has run
 through the whole chain.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -73.9 ps (TNS -6.44 ns, 321 endpoints) in func and capture on run F's final layout, from changed nets of the ECO that routed slower than estimated; -117.2 ps as routed before the ECO | `runs/2026-12-26-hub-route.rst` |
-| Hold | 0 at every corner | met in every mode at SS and FF on run F's final layout (+4.3 ps at FF, flow extraction; sign-off slack check passes hold) | `runs/2026-12-26-hub-route.rst` |
+| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -34.4 ps (TNS -0.46 ns) in func and capture on run G's final layout; the first of its three ECO rounds had reached -20.1 ps; -98.5 ps as routed before the ECO | `runs/2026-12-26-empty-build.rst` |
+| Hold | 0 at every corner | met in every mode at SS and FF on run G's final layout (+5.4 ps at FF, flow extraction) | `runs/2026-12-26-empty-build.rst` |
+| Function of the final netlist | equal to the RTL | not equal on run G: 185 registers of port 2's matcher differ, the gate-level bench fails, from the scan restitch fault above | `runs/2026-12-26-empty-build.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
-| Insertion delay, port to flop | 350 ps at SS | fab_clk 367.2 ps and clu_clk 277.1 ps max on run F's final layout (fab_clk 338.8 ps on its first global route) | `runs/2026-12-26-hub-route.rst` |
-| Skew per domain | 80 ps | fab_clk 92.1 ps and clu_clk 40.3 ps at SS on run F's final layout (fab_clk 60.8 ps on its first global route) | `runs/2026-12-26-hub-route.rst` |
-| Clock-pin slew | 60 ps at TT | 37 of 19,252 clock pins over, 67.2 ps worst, on run F's final layout (sign-off clocks check) | `runs/2026-12-26-hub-route.rst` |
-| Utilization over the L | 53% | 52.7% on run F's final layout (own TARGETS check) | `runs/2026-12-26-hub-route.rst` |
-| Static IR drop per rail | 3% | 3.05% VDD and 3.02% VSS at SS at the address FIFO macro (sign-off); 2.04% VDD and 2.01% VSS at FF (own check), on run F's final layout; that macro's straps now at 2.7 um, not yet run | `runs/2026-12-26-hub-route.rst` |
-| SLVT share | 32% of cells | 8.58% of 141,669 cells on run F's final layout | `runs/2026-12-26-hub-route.rst` |
-| Cells | about 50,000 | 126,708 synthesized, 146,241 with taps after the trunks and the tree's own repair | `runs/2026-12-25-integrated-tree.rst` |
-| Coverage, lines and branches | 90% | 100% and 100% (sign-off coverage check passes on run F) | `runs/2026-12-25-signoff.rst`, `runs/2026-12-26-hub-route.rst` |
+| Insertion delay, port to flop | 350 ps at SS | fab_clk 344.4 ps and clu_clk 271.5 ps max on run G's final layout (own CLOCKS check) | `runs/2026-12-26-empty-build.rst` |
+| Skew per domain | 80 ps | fab_clk 75.4 ps at SS and 77.6 ps at FF, clu_clk 40.2 ps at SS, on run G's final layout (own CLOCKS check) | `runs/2026-12-26-empty-build.rst` |
+| Clock-pin slew | 60 ps at TT | 37 of 19,252 clock pins over, 67.2 ps worst, on run F's final layout (sign-off clocks check); not yet read on run G | `runs/2026-12-26-empty-build.rst` |
+| Utilization over the L | 53% | 52.7% on run G's final layout (own TARGETS check) | `runs/2026-12-26-empty-build.rst` |
+| Static IR drop per rail | 3% | at FF 1.31% VDD and 1.29% VSS on run G's final layout (own check); at SS not measured on run G, since the sign-off's power run needs the workload, which fails on its netlist; 3.05% VDD on run F with the address FIFO's straps at 5.4 um (now 2.7 um) | `runs/2026-12-26-empty-build.rst` |
+| SLVT share | 32% of cells | 8.61% of cells on run G's final layout | `runs/2026-12-26-empty-build.rst` |
+| Cells | about 50,000 | 126,708 synthesized, 146,429 with taps after the tree and its repair (run G) | `runs/2026-12-26-empty-build.rst` |
+| Coverage, lines and branches | 90% | 100% and 100% (sign-off coverage check passes on run G) | `runs/2026-12-26-empty-build.rst` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor changes only the free delivery order of a bank | `runs/2026-12-25-signoff.rst` |
-| Global route overflow | 0 | 160 edges of run F's first route, all in the layer assignment of the clock nets to M6 and M7 (at most 1 per horizontal and 4 per vertical edge); 0 with the clock nets on M5 to M7, which made the fab_clk skew worse (88.7 ps); the detailed router cleared them | `runs/2026-12-26-hub-route.rst` |
-| Detailed routing | no violation | 0 after 48 passes (63 min, 26.8 GB on 8 threads), and 0 after the ECO route of 1,128 changed nets; the sign-off DRC deck finds nothing in its judged rules | `runs/2026-12-26-hub-route.rst` |
+| Global route overflow | 0 | 0 on run G's first global route | `runs/2026-12-26-empty-build.rst` |
+| Detailed routing | no violation | 0 after 56 passes (3,558 s, 27.1 GB on 8 threads), and 0 after each of the three ECO routes | `runs/2026-12-26-empty-build.rst` |
 
 ## Status
 
@@ -65,33 +68,31 @@ complete flow from RTL to a routed layout, GDS and hand-off views, with one
 `make signoff` run on it (`runs/2026-12-25-signoff.rst`).
 
 Open: everything listed in `signoff/pending`, with the figures of the
-sign-off run on run F's final layout (`runs/2026-12-26-hub-route.rst`):
+`make signoff` from an empty build folder at commit `6a31cee` (run G,
+`runs/2026-12-26-empty-build.rst`). It reached the final layout in
+17,431 s (4 h 51 min) The sign-off's results below are those of the checks that had ended.
 
-- The detailed route converges with no violation (48 passes, 63 min,
-  26.8 GB on 8 threads), on guides from one full global route of the final
-  netlist, and the sign-off DRC deck finds nothing in its judged rules.
-- Three stash_data pins on the notch edge lay on the ends of VDD straps,
-  one short in the sign-off LVS. The pdn stage now moves every signal pin
-  clear of the supply shapes on its layer (six pins move by 0.048 to
-  0.096 um); this has not yet run through the chain.
-- Hold is met in every mode after one ECO round. Setup misses by 73.9 ps
-  at SS in func and capture: the nets that the ECO changed were timed on
-  estimates during the repair and came out slower once routed among the
-  finished wires. The repair sessions had timed such nets with no wire at
-  all; they now take Steiner estimates, and the ECO runs in rounds from the
-  routed and extracted result of the round before (a second round, run on
-  the side, is in the record).
-- fab_clk misses 350 ps of insertion (367.2 ps) and 80 ps of skew
-  (92.1 ps) on the routed tree, against 338.8 ps and 60.8 ps on the first
-  global route; the nets that gain the delay were not traced. clu_clk meets
-  both.
-- The read-back of the hand-off views passes for the LEF, the GDS (no wire
-  in the notch any more), the constraints and the Liberty models of func
-  and capture, and fails on the Liberty models of shift (3 items each at
-  SS and FF, the clock-to-output tables; `runs/2026-12-25-views.rst`).
-- A `make signoff` from an empty build folder has not been run; the chain
-  took 9,755 s (2 h 43 min) from the tree stage to the final layout in run F,
-  plus about 2 h 15 min for the sign-off.
+- The final netlist of run G does not match the RTL. The scan restitch of
+  the tree stage moved a repair buffer that fed a scan output and
+  functional logic to the chain's new last flop, so port 2's matcher read
+  another flop for bit 1 of its address. The restitch now moves a buffer
+  only when it feeds nothing but the scan output; the change has run
+  through the tree stage only.
+- Setup misses by 34.4 ps at SS in func and capture after three ECO
+  rounds; the first round had reached -20.1 ps, and the rounds without
+  buffering made the worst path slower. The ECO now keeps its best round.
+  Hold is met in every mode.
+- Both clock trees meet 350 ps and 80 ps at SS and FF on the routed
+  layout (fab_clk 344.4 ps and 75.4 ps at SS). The split of wide tree
+  nets, made after run G, took fab_clk from 378.7 ps and 107.5 ps to
+  339.2 ps and 73.2 ps on the first global route of a side run.
+- Setup -34.4 ps and the unbuffered `scan_out[3]` stand in the sign-off's
+  slack and electrical checks; the four slew pins of run F are gone. LVS
+  passes (the pins on the notch edge are clear of the straps).
+- The read-back of the hand-off views fails on the shift models
+  (`scan_out[0]`, [7], [15]) and the func models (`ahb_hreadyout`), whose
+  port drivers sit far from their pins; the tree stage now puts them at
+  the pins (not yet run through the chain).
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
 at 1, since the timer passes no rising edge through a gate held open that
