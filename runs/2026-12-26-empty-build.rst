@@ -245,9 +245,28 @@ drives logic inside the block after the restitch fault. The six stash_data
 pins moved clear of the VDD straps leave LVS with nothing but its stale
 pending row, which is removed.
 
-The other checks of the command (DRC, routing, clocks, crossings and the
-constraint checks) had not ended when this version of the record was
-written.
+The command ended at 02:08 UTC after 7,399 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dryas_msf (not signed off): 18 passed; failed: gatesim, equiv, rtl,
+   routing, power, lvs; open: ir, slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+   FAIL  routing      6 of 7 items passed, 7399 s
+         fail pending/*: nothing fails under the pending row dryas_msf:routing: remove the row
+   OPEN  clocks       18 of 21 items passed, 6810 s
+         fail slew/func/TT: 68.483 ps (at most 60), u_ahb.u_regs.gen_window[63].mask[10]_reg/CLK;
+         17 of 19252 pins over
+   PASS  drc          3 of 3 items passed, 3606 s
+
+Routing and LVS fail only through their stale pending rows, which are
+removed: the pins on the notch edge no longer touch the straps. The
+port-register skew passes (53.0 ps on run F), and 17 clock pins exceed
+60 ps of slew at TT (37 on run F). DRC, crossings, the constraint checks,
+placement, the grid, coverage and mutants pass. The whole ``make signoff``
+took 24,890 s (6 h 55 min) at 27.1 GB peak, 17,431 s of it up to the final
+GDS. ``runs/signoff.csv`` holds its figures, without a power figure, since
+the power run failed.
 
 The own checks all pass on run G's final layout:
 
@@ -370,8 +389,15 @@ tree stage: fab_clk 259.6 / 302.8 / 324.7 ps (65.1 ps of skew), clu_clk
 7. Left open
 ============
 
+- A chain and ``make signoff`` from an empty build folder with the fixed
+  restitch, the split of the tree nets, the output port buffers and the
+  ECO that keeps its best round. Run G shows that this does not fit one
+  working session with the sign-off: 4 h 51 min to the final GDS and 2 h 3
+  min of sign-off.
+- The function of the final netlist (equivalence, gate-level simulation,
+  RTL comparison), and with it the power run and the IR drop at SS.
 - Setup: -34.4 ps at SS in func and capture on the final layout; the first
   ECO round had reached -20.1 ps.
-- The sign-off results of run G.
-- A chain with the split of the tree nets, the output port buffers and the
-  ECO that keeps its best round.
+- 17 clock pins over 60 ps of slew at TT.
+- The read-back of the func and shift timing models.
+- ``signoff run --release`` was not run.
