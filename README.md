@@ -70,8 +70,8 @@ complete flow from RTL to a routed layout, GDS and hand-off views, with one
 Open: everything listed in `signoff/pending`, with the figures of the
 `make signoff` from an empty build folder at commit `6a31cee` (run G,
 `runs/2026-12-26-empty-build.rst`). It reached the final layout in
-17,431 s (4 h 51 min) The sign-off took 7,399 s more (24,890 s in all, 27.1 GB at
-peak): SIGNOFF FAIL, 18 checks passed; failed: gatesim, equiv, rtl, power
+17,431 s (4 h 51 min), and the sign-off took 7,399 s more (24,890 s in
+all, 27.1 GB at peak): SIGNOFF FAIL, 18 checks passed; failed: gatesim, equiv, rtl, power
 (the netlist), routing and lvs (their stale pending rows only, removed);
 open: ir, slack, clocks, electrical. All eight own checks pass.
 
