@@ -10,7 +10,12 @@ route and the ECO on 8) at commit ``6a31cee`` in a clean working tree, in a
 build folder that was empty at the start, on the frozen RTL and outline.
 It is the first run of the whole chain with the signal pins moved clear of
 the supply straps, the address FIFO's M6 straps at 2.7 um and the ECO stage
-in rounds. It started at 19:14 UTC. The stages ran one after the other:
+in rounds. It started at 19:14 UTC. At about 00:50 UTC, while
+``signoff run`` was still going, the working tree took the later flow and
+read-back commits (merge ``ca14c8c``). The views, their read-back and the
+own checks had ended by then, no stage ran again, and ``signoff/pending``
+was left as it was until the command had ended. The stages ran one after
+the other:
 
 .. list-table::
    :header-rows: 1
