@@ -101,7 +101,10 @@ global-route stage of runs D (clock nets on M5 to M7) and E (on M6 and
 M7) on global-route parasitics, with the FIFO straps at the core pitch.
 The routed rows of run E are on the flow's extraction, before and after
 the ECO stage in every mode. The clock-hubs row is the first global route, before any repair, of the
-third tree of that record, on the placement of run D.
+third tree of that record, on the placement of run D. The empty-build rows
+are run G, from an empty build folder, with the skew of its first global
+route in the global-route row; the split row is the side run of that record
+with the wide tree nets split, to the end of its global-route stage.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
