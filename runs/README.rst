@@ -64,6 +64,10 @@ DRC do not apply before routing.
    2026-12-26  empty-build (G, ECO)    routed      -34.4      -0.46     +5.4 (FF)    --        0      +87 ECO cells,
                                                                                                       fab 75.4 ps skew
    2026-12-26  empty-build (split)     global rt.  -5.7       -0.03     -3.4 (FF)    0         --     fab 73.2 ps skew
+   2026-12-27  release-run (H)         clock tree  -42.8      -1.80     -23.0 (FF)   --        --     fab 65.1 ps skew
+   2026-12-27  release-run (H)         global rt.  -66.7      -0.60     -2.6 (FF)    0         --     fab 70.9 ps skew
+   2026-12-27  release-run (H)         routed      -85.2      -3.70     -13.6 (FF)   --        0      24 passes
+   2026-12-27  release-run (H, ECO 2)  routed      -28.5      -0.86     +5.5 (FF)    --        0      +86 ECO cells
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -104,9 +108,13 @@ the ECO stage in every mode. The clock-hubs row is the first global route, befor
 third tree of that record, on the placement of run D. The empty-build rows
 are run G, from an empty build folder, with the skew of its first global
 route in the global-route row; the split row is the side run of that record
-with the wide tree nets split, to the end of its global-route stage.
+with the wide tree nets split, to the end of its global-route stage. The
+release-run rows are run H, from an empty build folder at commit
+``c5ab333``, with the skew of its first global route in the global-route
+row; its ECO row holds the check of the second of its ECO rounds.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
 and the check ``record`` of later runs compares against it. The present one
-comes from the run of the record ``2026-12-25-signoff.rst``.
+comes from run G of the record ``2026-12-26-empty-build.rst``; run H
+writes it again when its ``signoff run`` ends.

@@ -1,0 +1,197 @@
+.. ==========================================================================
+.. 2026-12-27-release-run.rst - make signoff from an empty build, release 1.0
+.. ==========================================================================
+
+==============================================================
+2026-12-27 Sign-off run from an empty build for release 1.0
+==============================================================
+
+1. Run
+======
+
+Run H: ``make signoff "SIGNOFF_ARGS=--record --release"`` (6 threads, the
+detailed route and the ECO on 8) at commit ``c5ab333`` in a clean working
+tree, in a build folder that was empty at the start, on the frozen RTL and
+outline. It is the first run of the whole chain with the restitch that
+moves a buffer only when it feeds nothing but the scan output, the split
+of tree nets wider than 45 um, the output port buffers at their pins and
+the ECO that keeps its best round (the later commits of run G's record).
+With ``--release``, ``signoff run`` applies the release bars, so an open
+item fails. The run started at 02:48 UTC (a first start at 02:47 was
+stopped during synthesis to add ``--release``, and the build folder was
+emptied again). The stages ran one after the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (GB)
+     - Run G (s)
+   * - synth
+     - 170
+     - not recorded
+     - 143
+   * - floorplan
+     - 30
+     - not recorded
+     - 23
+   * - pdn
+     - 118
+     - not recorded
+     - 103
+   * - global_place
+     - 591
+     - not recorded
+     - 526
+   * - place
+     - 856
+     - not recorded
+     - 675
+   * - cts (tree)
+     - 2,130
+     - 4.65
+     - 1,600
+   * - repair_modes
+     - 903
+     - 2.87
+     - 701
+   * - global_route
+     - 2,004
+     - 6.37
+     - 1,463
+   * - route (8 threads)
+     - 4,811
+     - 26.78
+     - 3,558
+   * - eco (8 threads)
+     - ECO_SECONDS
+     - ECO_GB
+     - 8,315
+   * - final
+     - FINAL_SECONDS
+     - FINAL_GB
+     - 323
+
+The synthesized netlist and the placement are byte for byte those of run G
+(equal checksums of ``synth.v`` and ``place.odb``), so every figure up to
+the placement repeats run G's, and every stage took 10 to 35% longer on the
+same inputs and thread counts (the machine, not the design: the placement
+stages do the same work).
+
+2. Tree and global route
+========================
+
+The tree stage gave the clock table of the side run of run G's record with
+the same commits, and traced the data input of
+``gen_port[2].u_match.stage1_addr[1]_reg`` to its own flop again:
+
+.. code-block:: text
+
+   Clock        Sinks     Min ps    Mean ps     Max ps    Skew ps    Macros ps
+   clu_clk       2550      228.5      252.5      263.9       35.4      252-253
+   fab_clk      16702      259.6      302.8      324.7       65.1      281-317
+
+After the tree's repair setup read -42.8 ps at SS (TNS -1.80 ns) and hold
+-23.0 ps at FF. The mode repair left 8,491 hold cells (run G: 8,939), hold
++14.7 ps at FF in every mode and setup -38.9 ps at SS.
+
+The first global route had no overflow on any layer (M2 49.8%, M3 51.7%
+of their resources). The split of the wide tree nets held the trees on the
+route's parasitics, where run G's fab_clk had grown to 378.7 ps and
+107.5 ps of skew:
+
+.. code-block:: text
+
+   Clock        Sinks     Min ps    Mean ps     Max ps    Skew ps    Macros ps
+   clu_clk       2550      233.6      259.6      282.5       48.9      259-259
+   fab_clk      16702      265.8      310.7      336.7       70.9      286-327
+
+Setup on the first route was -60.6 ps (TNS -6.19 ns; run G -79.5 ps,
+-18.20 ns) and hold -3.0 ps (run G -39.4 ps). The stage's repair ended at
+-66.7 ps (TNS -0.60 ns) and -2.6 ps of hold, where run G's had ended at
+-11.0 ps: the repair stopped at -64.9 ps on one path family, from port 1's
+ingress head registers on tap 8 of fab_clk to bank 5's input registers on
+tap 11, which the clock costs 62 ps (launch 317.7 ps late, capture
+255.5 ps early, 14.6 ps of reconvergence credit) and whose data path
+crosses the die on two long nets (20 and 23 fF, 130 and 191 ps of slew).
+
+The detailed route converged with 0 violations after 24 passes, in
+4,811 s at 26.8 GB peak on 8 threads (run G: 56 passes, 3,558 s).
+
+3. ECO
+======
+
+As routed, run H read -85.2 ps of setup at SS (TNS -3.70 ns) and -13.6 ps
+of hold at FF (run G: -98.5 ps, -3.62 ns and -7.5 ps). Each round's route
+of the changed nets ended with 0 violations, at 22.3 and 23.3 GB peak
+(``eco_modes.txt``, func and the check of every mode):
+
+.. code-block:: text
+
+   Pass    Mode     Corner  Setup WNS    Setup TNS   Hold WNS     Hold TNS  ECO cells
+   before1 func     slow        -85.2      -3703.2        8.3          0.0          0
+   before1 func     fast        131.5          0.0      -13.6        -13.6          0
+   after1  func     slow        -26.1       -274.6        8.3          0.0         65
+   after1  capture  slow        -26.2       -270.6       12.2          0.0         83
+   check1  func     slow        -50.3      -1324.3       12.3          0.0         83
+   check1  shift    fast        421.2          0.0        4.5          0.0         83
+   after2  func     slow        -27.2       -287.2       12.3          0.0         85
+   check2  func     slow        -28.5       -860.5       12.1          0.0         86
+   check2  func     fast        130.5          0.0        5.6          0.0         86
+   check2  shift    slow         73.8          0.0        7.8          0.0         86
+   check2  shift    fast        421.1          0.0        5.5          0.0         86
+   check2  capture  slow        -28.5       -860.5       12.1          0.0         86
+
+The first round's repair reached -26.1 ps on its estimates and the route
+of its 272 changed cells took the worst path to -50.3 ps:
+``gen_bank[4].u_bank.in_last_reg`` (launch 321.2 ps) to
+``gen_bank[4].u_bank.in_data[26]_reg`` (capture 259.2 ps early), within
+bank 4. Run G's first round had lost 1.5 ps between its estimates and its
+route; this one lost 24 ps, on a path inside one bank, and the cause was
+not found in this run. The second round, without buffering, resized 50
+cells and reached -28.5 ps once routed, better than the first, so the
+stage went on to a third round.
+
+4. Side checks beside the run
+=============================
+
+These ran beside run H, on copies of its databases, in build folders of
+their own.
+
+Netlist function. ``signoff run --only equiv,gatesim`` (4 jobs) in a clean
+clone at ``c5ab333``, with the synthesized netlist of run H and the best
+ECO database after its second round as the layout. The equivalence with
+the synthesized netlist passes: every item but the pending row
+``dryas_msf:equiv`` of run G, which has nothing left to fail ("remove the
+row"). The gate-level bench runs on that netlist pass as well
+(GATESIM_RESULT). The scan restitch fault of run G is therefore gone from
+run H's layout up to its ECO.
+
+Later capture clocks. A trial step for the ECO stage (not committed) gave
+registers that still missed setup after the first round's func repair a
+chain of buffers ahead of their clock pin, within the latest arrival of
+their domain, the setup slack of the paths they launch and the hold slack
+of their data input. Run in a session of its own on a copy of run H's
+database after the first round's repairs, it placed 23 buffers on 23 leaf
+nets (``BUFx2_ASAP7_75t_L``, 20.7 to 41.0 ps each chain) and read
+-46.4 ps of setup (TNS -0.19 ns) and -4.4 ps of hold at FF on its
+estimates, where the repair session had ended at -26.1 ps (TNS -0.27 ns).
+Its worst path was the bank-4 path that the route of the first round
+later read at -50.3 ps without any such buffer, launched at 321.2 ps from
+a register whose clock the trial did not touch. The session started from
+the saved database rather than from the repair session's own timing, and
+it split leaf nets whose other sinks then took Steiner estimates in place
+of their extracted wires; the two effects are not separated in this
+trial, which is recorded as inconclusive. A first version of it on run
+G's final layout, with the fill removed for the new buffers, had read
+-17.7 ps of setup (from -34.4 ps) and -2.1 ps of hold on its estimates,
+with fab_clk's latest arrival at 345.5 ps (from 344.4 ps).
+
+5. State at the time of writing
+===============================
+
+At 08:30 UTC run H was in the third round of its ECO. Its final stage, the
+views with their read-back, ``signoff run --record --release`` and the own
+checks follow in the same ``make signoff``. This record is completed as
+they end.

@@ -26,6 +26,17 @@ later commit, with the split of wide clock-tree nets, buffers beside the
 output pins and an ECO that keeps its best round; none of these has run
 through the whole chain.
 
+Run H (`runs/2026-12-27-release-run.rst`) is the `make signoff
+"SIGNOFF_ARGS=--record --release"` from an empty build folder at commit
+`c5ab333`, which holds those changes. Its placement equals run G's; its
+first global route had no overflow with fab_clk at 336.7 ps and 70.9 ps of
+skew (run G: 378.7 ps and 107.5 ps); its detailed route ended with 0
+violations after 24 passes; its ECO read -28.5 ps of setup after the
+second of three rounds, with hold met in every mode. On the database of
+that round the sign-off's equivalence with the synthesized netlist and
+its gate-level bench pass, so the restitch fault of run G is gone. The
+table below still gives run G until run H's final layout is judged.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -34.4 ps (TNS -0.46 ns) in func and capture on run G's final layout; the first of its three ECO rounds had reached -20.1 ps; -98.5 ps as routed before the ECO | `runs/2026-12-26-empty-build.rst` |
