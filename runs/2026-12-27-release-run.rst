@@ -164,8 +164,10 @@ clone at ``c5ab333``, with the synthesized netlist of run H and the best
 ECO database after its second round as the layout. The equivalence with
 the synthesized netlist passes: every item but the pending row
 ``dryas_msf:equiv`` of run G, which has nothing left to fail ("remove the
-row"). The gate-level bench runs on that netlist pass as well
-(GATESIM_RESULT). The scan restitch fault of run G is therefore gone from
+row"). The gate-level bench passes on that netlist as
+well: 22 of 23 items, all 44 bench runs (eleven tests, three seeds and the
+all-ones run each) ending in ``BENCH PASS``, and again only the pending row
+``dryas_msf:gatesim`` of run G fails, having nothing left to fail (627 s). The scan restitch fault of run G is therefore gone from
 run H's layout up to its ECO.
 
 Later capture clocks. A trial step for the ECO stage (not committed) gave
@@ -191,7 +193,7 @@ with fab_clk's latest arrival at 345.5 ps (from 344.4 ps).
 5. State at the time of writing
 ===============================
 
-At 08:30 UTC run H was in the third round of its ECO. Its final stage, the
+At 08:20 UTC run H was in the third round of its ECO. Its final stage, the
 views with their read-back, ``signoff run --record --release`` and the own
 checks follow in the same ``make signoff``. This record is completed as
 they end.
