@@ -60,12 +60,9 @@ placer sees the 284 um box, so the L3 controller is placed in the notch as a
 fixed instance and the overlap of the two boxes is expected.
 
 The GDS must hold nothing where the LEF leaves the block open, in the notch
-or on M8 and M9, and the read-back checks both. On the present layout it
-finds wires of nine
-nets up to 1.6 um into the notch at the inside corner, on M2 to M7, where
-the detailed router broke its routing blockage (section 9). Until a layout
-without them is released, the chip must keep the square from 127.5 to
-129.5 um in x and y free of its own M2 to M7 shapes.
+or on M8 and M9, and the read-back checks both. On the final layout of
+run H (release-run record of 2026-12-27) it finds nothing there, so the
+chip may use the whole notch on every layer.
 
 3. Pins
 =======
@@ -75,11 +72,10 @@ upright edges and on M5 on flat edges, reaching 0.2 um into the L. The table
 below gives each port or bus with its edge, layer and the span of pin
 centres along the edge, measured from the die origin (southwest corner).
 The notch edges are the upright edge at x = 127.5 um and the flat edge at
-y = 127.5 um. The flow now keeps every notch pin 8 um from the inside
-corner. The table below still comes from the first routed layout, where the
-first notch pins stood within 1 um of that corner, and ``make views-doc``
-writes it again from the next final layout. A clock or reset pin sits in the middle of its edge, between
-the bits of a bus where the span shows it.
+y = 127.5 um. Every notch pin stands at least 8 um from the inside corner.
+The table comes from the LEF of run H's final layout (release-run record
+of 2026-12-27). A clock or reset pin sits in the middle of its edge,
+between the bits of a bus where the span shows it.
 
 .. include:: generated/pins.rst
 
@@ -110,12 +106,11 @@ The insertion delays below are the late rising arrivals, with the 5% on-chip
 variation derate, at every register and macro clock pin outside the clock
 controllers, counted from the clock pin with an ideal transition. They come
 from the timing view sessions, one mode and one corner each, on the final
-database of the previous layout (detailed-route run of 2026-12-25, judged by
-the first ``make signoff``), and are regenerated with the views. The
-final stage's own clock report of that database reads 16 ps more at SS
-(fab_clk 497.2 ps at most) because its constraints drive the clock port
-with a ``BUFx4_ASAP7_75t_R``. Insertion at the SRAM clock pins rests on
-typical-only macro models (section 9).
+database of run H (release-run record of 2026-12-27), and are regenerated
+with the views. The final stage's own clock report of that database reads
+10.9 ps more at SS (fab_clk 337.7 ps at most) because its constraints drive
+the clock port with a ``BUFx4_ASAP7_75t_R``. Insertion at the SRAM clock
+pins rests on typical-only macro models (section 9).
 
 .. include:: generated/clocks.rst
 
@@ -124,9 +119,9 @@ registers see their clock the mean insertion later. The timing models carry
 the latest arrival without derate as ``max_clock_tree_path``. Their
 ``min_clock_tree_path`` (0.2 ps) is the clock controller's first clock pin
 beside the port, not a register of the tree, and must not be used for
-balancing. The
-skew within fab_clk (171 ps at SS) misses the block's 80 ps target, so chip
-hold at ``fab_clk`` ports must be judged from the models, which include it.
+balancing. The skew within each domain (fab_clk 76.8 ps and clu_clk
+42.2 ps at SS) is inside the block's 80 ps target; chip hold at the ports
+is judged from the models, which include it.
 
 5. Resets
 =========
@@ -255,11 +250,14 @@ A pattern is applied as follows:
 #. Raise ``scan_en`` after the pulses, eight ``scan_clk`` cycles after it
    fell as the controller testbench does, and shift the response out.
 
-The controller testbench swept the fall and rise of ``scan_en`` over ten
-phases of each clock, at 1.0 GHz and 100 MHz, in 400 runs of the RTL. The
-first capture pulse came at most 23 ns after ``scan_en`` fell, and the first
-full shift pulse at most 25 ns after it rose. Every selected domain received
-exactly the pulses asked for, and the other domain none.
+The project's OCC check placed the fall of ``scan_en`` every 50 ps of the
+``scan_clk`` period and every 25 ps of the fast period, with one and two
+pulses and either domain selected (32,000 captures a run), at 1.0 GHz and
+100 MHz, on the RTL and on the controllers' netlist with the delays of run
+H's final layout at SS and FF (Dryas-MSF specification, section 6.1). The
+first capture pulse came at most 30.5 ns after ``scan_en`` fell (SS), and
+the first full shift pulse at most 34.0 ns after it rose. Every selected
+domain received exactly the pulses asked for, and the other domain none.
 
 8. Power
 ========
@@ -274,16 +272,16 @@ static IR drop measured so far.
    ====================================  ================  ======================================
    Quantity                              Value             Database and run
    ====================================  ================  ======================================
-   Power on the workload, func, SS       124.5 mW          final database, first make signoff
+   Power on the workload, func, SS       POWER_SS          POWER_RUN
    of which SRAM macros (fixed)          36 mW             4, 1 and 2 mW per data, tag and FIFO
-   Static IR drop at SS, VDD and VSS     1.46%, 1.50%      final database, first make signoff
-   Static IR drop at FF, VDD and VSS     1.82%, 2.26%      clock-tree trial, earlier grid
+   Static IR drop at SS, VDD and VSS     IR_SS             IR_SS_RUN
+   Static IR drop at FF, VDD and VSS     1.31%, 1.29%      final database of run H, own IR_FF check
    ====================================  ================  ======================================
 
 The drop is fed over the M7 pins as ideal supplies, so the chip's own drop
 down to M7 adds to it, and the 3% limit is shared between the levels. The
-IR drop at FF has not been measured on the routed layout: its check ran out
-of time in the first ``make signoff``.
+drop at FF takes its activity from the workload run on the RTL (99.7% of
+the flops set from it), the timer propagating it to the rest.
 
 9. Estimates and open items
 ===========================
@@ -298,7 +296,7 @@ layout for any of the four macros (``fakeram_256x128``, ``fakeram7_64x28``,
 empty cells of those names, to be replaced by the memories' own layout.
 Their LEF and Liberty views are the platform's abstracts.
 
-The read-back of the views of the previous layout gave the results below.
+The read-back of the views of run H's final layout gave the results below.
 The constraints views are held to the budgets of section 6.1, with each
 budget counted from a register of the tree. For a timing view, a difference
 is the view's slack less the flat layout's, on the ports compared in each
@@ -307,18 +305,15 @@ verdict.
 
 .. include:: generated/readback.rst
 
-Two items fail besides the wires in the notch. The clock-to-output tables
-of ``db_valid`` (func and capture) and of ``scan_out[0]`` and
-``scan_out[15]`` (shift) are 7 to 13 ps optimistic at 5 fF. The model adds
-an output load to its driver's delay alone and misses the resistance of the
-wire between the driver and the pin, which is long on these ports. Until the
-tables are corrected, the chip must time the block's outputs from the
-netlist and SPEF, or give their clock-to-output a margin of 15 ps, above the
-13 ps measured here.
+Every view of run H reads back within its tolerance: the worst timing arc
+differs from the flat layout by 0.81 ps. Each output port is driven by a
+buffer beside its pin, so the wire that a timing model cannot carry after
+the driver is short; on the layout before that change the clock-to-output
+tables of the far-driven ports were 7 to 13 ps optimistic.
 
-The block is not signed off. The layout behind these views keeps routing
-violations (among them the wires in the notch of section 2), and its setup,
-hold and fab_clk skew misses are listed in the sign-off's pending items. The
+The block is not signed off. On the layout behind these views setup misses
+by 21.2 ps at SS in func and capture and one shift hold path by 1.1 ps at
+FF (flow extraction), as listed with the sign-off's pending items. The
 views will be written again from the final database of the release.
 
 10. Software

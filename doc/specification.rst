@@ -444,9 +444,9 @@ cells.
 ===============
 
 The results below are those of the project's own checks on the final
-database of the sign-off record of 2026-12-25, as given in the test-results
-record of the same day. ``make signoff`` runs them through the own-check
-runner on each new final database.
+database of run H, as given in the release-run record of 2026-12-27.
+``make signoff`` runs them through the own-check runner on each new final
+database.
 
 6.1 Clock controllers
 ---------------------
@@ -465,12 +465,14 @@ gives the shortest phases of two-pulse captures.
    =========  =========  ======  ==========================  ==========================
    Run        Captures   Misses  fab_clk high / low (ps)     clu_clk high / low (ps)
    =========  =========  ======  ==========================  ==========================
-   RTL        32,000     0       500 / 500                   500 / 500
-   SS         32,000     0       490 / 510 (flop 522 / 478)  500 / 500 (flop 507 / 493)
-   FF         32,000     0       499 / 501 (flop 526 / 474)  501 / 499 (flop 504 / 496)
+   RTL        3 x 32,000 0       500 / 500                   500 / 500
+   SS         32,000     0       506 / 494 (flop 519 / 481)  505 / 495 (flop 516 / 484)
+   FF         32,000     0       501 / 499 (flop 508 / 492)  501 / 499 (flop 504 / 496)
    =========  =========  ======  ==========================  ==========================
 
-The flop figures are the functional clock's own at a flop of each tree. In
+The three RTL runs put 0, 250 and 500 ps of delay on the cluster
+controller's ``scan_clk`` input, covering the shift balance that is sized
+after the tree (22.8 ps in run H). The flop figures are the functional clock's own at a flop of each tree. In
 every capture two or three ``scan_clk`` pulses reach both domains after
 ``scan_en`` falls and before the fast leg is taken. They capture with ``scan_en`` low,
 so pattern generation must count them.
@@ -496,8 +498,8 @@ controllers' own 18 flops are the only exceptions, each on its port clock.
 
 The drop at FF (0.77 V) is computed with the activity of the workload run
 on the RTL, set on the netlist's flops, ports and named nets and propagated
-by the timer, and with the macro powers of section 5. The timer leaves the
-macros' read data, 0.8% of the nets, at zero. The table below gives the
+by the timer, and with the macro powers of section 5. The timer leaves
+1.0% of the nets at zero, the macros' read data among them. The table below gives the
 worst drop of each rail, against the limit of section 5.
 
 .. table:: Static IR drop at FF
@@ -505,6 +507,6 @@ worst drop of each rail, against the limit of section 5.
    ====  =========  ========
    Rail  Drop (mV)  Drop (%)
    ====  =========  ========
-   VDD   7.96       1.03
-   VSS   7.73       1.00
+   VDD   10.05      1.31
+   VSS   9.92       1.29
    ====  =========  ========

@@ -190,10 +190,151 @@ G's final layout, with the fill removed for the new buffers, had read
 -17.7 ps of setup (from -34.4 ps) and -2.1 ps of hold on its estimates,
 with fab_clk's latest arrival at 345.5 ps (from 344.4 ps).
 
-5. State at the time of writing
-===============================
+5. Final layout
+===============
 
-At 08:20 UTC run H was in the third round of its ECO. Its final stage, the
-views with their read-back, ``signoff run --record --release`` and the own
-checks follow in the same ``make signoff``. This record is completed as
-they end.
+The third round improved on the second once routed (-21.2 ps against
+-28.5 ps) and the stage kept it ("Kept round 3, worst slack -21.2 ps"),
+after 9,760 s at 23.8 GB peak:
+
+.. code-block:: text
+
+   after3  func     slow        -33.3       -410.1       12.1          0.0         86
+   check3  func     slow        -21.2       -268.4       12.5          0.0         86
+   check3  func     fast        129.2          0.0        5.6          0.0         86
+   check3  shift    slow         74.0          0.0        2.8          0.0         86
+   check3  shift    fast        421.2          0.0       -1.1         -1.1         86
+   check3  capture  slow        -21.2       -268.4       12.5          0.0         86
+   Kept round 3, worst slack -21.2 ps
+
+Its route of 16 changed cells and 39 nets took one shift hold path at FF
+from +5.5 ps (``after3``) to -1.1 ps, and the stage compares rounds by
+their worst figure of all, which was setup's. The final stage (364 s)
+read that database:
+
+.. code-block:: text
+
+   WNS setup slow (ps)                       -21.2
+   TNS setup slow (ps)                      -268.4
+   WNS hold fast (ps)                          5.6
+   Router DRC violations                         0
+   Antenna violations                            0
+   All nets routed                             yes
+
+   Clock        Sinks     Min ps    Mean ps     Max ps    Skew ps    Macros ps
+   clu_clk       2550      230.4      256.3      272.6       42.2      265-267
+   fab_clk      16702      260.9      302.1      337.7       76.8      278-326
+
+The final GDS was written at 08:51 UTC, 21,737 s (6 h 2 min) after the
+start, against 17,431 s for run G: the ECO's third round, a longer route
+and the slower stages of section 1. The layout picture of the final
+database is ``final.png``.
+
+6. Sign-off
+===========
+
+``make signoff`` then started the views with their read-back, ``signoff
+run`` and the own checks side by side. ``signoff run`` stopped at once:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release compares its figures with ``runs/signoff.csv``, so the record
+must be written by a run of its own first, and ``--record`` and
+``--release`` cannot be given together. At 08:52 UTC ``signoff run
+signoff/dryas_msf.toml --out build/signoff/full -j 10 --record`` was
+started by hand on the same build folder, beside the views and the own
+checks that ``make signoff`` was still running.
+
+The outer ``make signoff`` ended at 09:29 UTC after 24,043 s (6 h 41 min,
+26.8 GB peak) with ``make signoff: FAILED``, from its sign-off command's
+error above; the views, their read-back and the own checks had all passed.
+
+6.1 Own checks
+--------------
+
+All eight own checks pass on run H's final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - CLOCKS
+     - fab_clk 260.9 / 302.1 / 337.7 ps with 76.8 ps of skew at SS and
+       70.3 ps at FF; clu_clk 272.6 ps and 42.2 ps at SS, 38.5 ps at FF
+   * - IR_FF
+     - 1.31% of VDD at ``u_fifo.u_data_hi.u_ram``, 1.29% of VSS at
+       ``u_fifo.u_addr.u_ram`` (99.7% of the flops from the workload of the
+       RTL bench, 1.0% of the nets left at zero by the timer)
+   * - SLVT
+     - 8.66% of cells
+   * - TARGETS
+     - 52.7% over the L, 16 of 16 chains with 19,164 scan flops, pins,
+       keep-outs, layers
+   * - OCC
+     - 32,000 captures in each of three RTL runs and at SS and FF on the
+       controllers' netlist with the layout's delays, no miss; shortest
+       two-pulse phases 506 / 494 ps (fab_clk) and 505 / 495 ps (clu_clk)
+       at SS
+   * - CAPTURE_CLOCKS
+     - 16,687 flop and 15 macro clock pins through ``u_occ_fab``, 2,547 and
+       3 through ``u_occ_clu``, the 18 controller flops on their port
+       clocks, nothing clocked otherwise
+   * - SCAN, XPROP
+     - pass
+
+6.2 Views
+---------
+
+``make views`` and ``make views-check`` pass on run H's final layout, where
+run G's read-back had failed on the shift and func models:
+
+.. code-block:: text
+
+   abstract                 ABSTRACT PASS
+   gds                      GDS PASS
+   constraints              CONSTRAINTS PASS
+   liberty func-slow        LIBERTY PASS: func at slow, 24 arcs within 5.0 ps, output hold 34.6 ps optimistic
+   liberty func-typical     LIBERTY PASS: func at typical, 24 arcs within 5.0 ps, output hold 24.3 ps optimistic
+   liberty func-fast        LIBERTY PASS: func at fast, 24 arcs within 5.0 ps, output hold 18.4 ps optimistic
+   liberty shift-slow       LIBERTY PASS: shift at slow, 12 arcs within 5.0 ps, output hold 25.0 ps optimistic
+   liberty shift-fast       LIBERTY PASS: shift at fast, 12 arcs within 5.0 ps, output hold 14.1 ps optimistic
+   liberty capture-slow     LIBERTY PASS: capture at slow, 15 arcs within 5.0 ps, output hold 26.6 ps optimistic
+   liberty capture-fast     LIBERTY PASS: capture at fast, 15 arcs within 5.0 ps, output hold 13.7 ps optimistic
+   VIEWS CHECK PASS
+
+The worst arc differs from the flat layout by 0.81 ps (func at SS). The
+pin, clock and read-back tables of the integration notes were written again
+from these views (``doc/tables.tcl``, as ``make views-doc`` runs it).
+
+6.3 Sign-off command
+--------------------
+
+The checks that had ended by the time of writing (``build/signoff/full.log``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  design       14 of 14 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  bench        16 of 16 items passed, 125 s
+   FAIL  equiv        6 of 7 items passed, 230 s
+         fail pending/*: nothing fails under the pending row dryas_msf:equiv: remove the row
+   PASS  placement    4 of 4 items passed, 237 s
+   PASS  coverage     4 of 4 items passed, 238 s
+   FAIL  gatesim      22 of 23 items passed, 761 s
+         fail pending/*: nothing fails under the pending row dryas_msf:gatesim: remove the row
+   PASS  mutants      2 of 2 items passed, 1018 s
+   PASS  drc          3 of 3 items passed, 1397 s
+   PASS  lvs          7 of 7 items passed, 1683 s
+   PASS  crossings    14 of 14 items passed, 1749 s
+   FAIL  rtl          6 of 7 items passed, 2204 s
+         fail pending/*: nothing fails under the pending row dryas_msf:rtl: remove the row
+
+Equivalence with the synthesized netlist, the gate-level bench and the
+comparison with the RTL now pass on the final netlist in every item of
+their own; each fails only through its pending row of run G, which has
+nothing left to fail. DRC, LVS and the crossings pass.
