@@ -64,14 +64,18 @@ emptied again). The stages ran one after the other:
      - 4,811
      - 26.78
      - 3,558
-   * - eco (8 threads)
-     - ECO_SECONDS
-     - ECO_GB
+   * - eco (8 threads, 3 rounds)
+     - 9,760
+     - 23.81
      - 8,315
    * - final
-     - FINAL_SECONDS
-     - FINAL_GB
+     - 364
+     - 5.85
      - 323
+   * - to the final GDS
+     - 21,737
+     - 
+     - 17,431
 
 The synthesized netlist and the placement are byte for byte those of run G
 (equal checksums of ``synth.v`` and ``place.odb``), so every figure up to

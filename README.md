@@ -25,15 +25,15 @@ run; its results are in the record as far as they had come.
 |---|---|---|---|
 | Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -21.2 ps (TNS -0.27 ns) in func and capture on run H's final layout, flow extraction, after three ECO rounds; -85.2 ps as routed | `runs/2026-12-27-release-run.rst` |
 | Hold | 0 at every corner | met in func and capture (+5.6 ps at FF); -1.1 ps on one shift path at FF after the third ECO route (flow extraction) | `runs/2026-12-27-release-run.rst` |
-| Function of the final netlist | equal to the RTL | SIGNOFF_FUNCTION | `runs/2026-12-27-release-run.rst` |
+| Function of the final netlist | equal to the RTL | equal: on run H's final netlist the sign-off's equivalence with the synthesized netlist, its gate-level bench (44 runs) and its comparison with the RTL pass in all their own items, each failing only through its stale pending row of run G | `runs/2026-12-27-release-run.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
 | Insertion delay, port to flop | 350 ps at SS | fab_clk 337.7 ps and clu_clk 272.6 ps max on run H's final layout (own CLOCKS check) | `runs/2026-12-27-release-run.rst` |
 | Skew per domain | 80 ps | fab_clk 76.8 ps at SS and 70.3 ps at FF, clu_clk 42.2 ps at SS and 38.5 ps at FF, on run H's final layout (own CLOCKS check) | `runs/2026-12-27-release-run.rst` |
-| Clock-pin slew | 60 ps at TT | SIGNOFF_SLEW | `runs/2026-12-27-release-run.rst` |
-| Utilization over the L | 53% | OWN_TARGETS | `runs/2026-12-27-release-run.rst` |
-| Static IR drop per rail | 3% | OWN_IR | `runs/2026-12-27-release-run.rst` |
+| Clock-pin slew | 60 ps at TT | not yet judged on run H (the sign-off clocks check had not ended at the time of writing); 17 of 19,252 clock pins over, 68.5 ps worst, on run G | `runs/2026-12-27-release-run.rst` |
+| Utilization over the L | 53% | 52.7% on run H's final layout (own TARGETS check) | `runs/2026-12-27-release-run.rst` |
+| Static IR drop per rail | 3% | at FF 1.31% VDD and 1.29% VSS on run H's final layout (own IR_FF check); at SS not yet measured on run H (sign-off ir check) | `runs/2026-12-27-release-run.rst` |
 | SLVT share | 32% of cells | 8.66% of cells on run H's final layout (own SLVT check) | `runs/2026-12-27-release-run.rst` |
 | Cells | about 50,000 | 126,708 synthesized, 146,204 with taps after the tree and its repair (run H) | `runs/2026-12-27-release-run.rst` |
 | Coverage, lines and branches | 90% | 100% and 100% (sign-off coverage check passes on run H) | `runs/2026-12-27-release-run.rst` |
