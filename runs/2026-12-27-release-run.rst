@@ -341,4 +341,60 @@ The checks that had ended by the time of writing (``build/signoff/full.log``):
 Equivalence with the synthesized netlist, the gate-level bench and the
 comparison with the RTL now pass on the final netlist in every item of
 their own; each fails only through its pending row of run G, which has
-nothing left to fail. DRC, LVS and the crossings pass.
+nothing left to fail. DRC, LVS and the crossings pass. The checks that
+ended after that:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 2629 s
+   PASS  parasitics   3 of 3 items passed, 3420 s
+   OPEN  electrical   16 of 19 items passed, 3420 s
+         fail slew/func/FF: 9 pins over; worst _205282_/A 0.3302 ns (at most 0.32),
+         _205309_/A 0.3299 ns (at most 0.32)
+         (the same in shift and capture at FF)
+   OPEN  slack        64 of 66 items passed, 3426 s
+         fail setup/func/SS: -0.023218 ns (at least 0), ing2_valid to
+         gen_port[2].u_ing.allowance[1]_reg/D; 29 of 40002 endpoints miss, by 0.3 ns in all
+         fail setup/capture/SS: the same
+   PASS  corners      14 of 14 items passed, 3427 s
+   FAIL  power        5 of 6 items passed, 3600 s
+         fail pending/*: nothing fails under the pending row dryas_msf:power: remove the row
+
+The workload passes on the final netlist (1,088 lines delivered,
+``BENCH PASS``), so the power run has its activity; it fails only through
+run G's pending row. Hold passes in every mode and corner in the
+sign-off's timing, where the flow's extraction had read -1.1 ps on one
+shift path at FF. Setup misses by 23.2 ps at SS in func and capture, on 29
+endpoints, the worst from the input ``ing2_valid``. Nine pins are 0.3 to
+10 ps over the 0.32 ns slew limit at FF in each mode, not yet traced.
+
+The timing sessions of the command ran one at a time, each 5 to 20 min,
+with the exceptions audit of each mode after them. At 10:14 UTC the
+command had ended the three audits and was in the routing check's tiles,
+with ir, clocks, sdc, constrained, exceptions, routing, macros and the
+goals still to print, and it was stopped there, ahead of the end of the
+working session, so it gave no verdict and ``runs/signoff.csv`` was not
+written. Its results above
+stand as printed; the checks after them were not run on run H.
+
+7. Left open
+============
+
+- Setup: -23.2 ps at SS in func and capture by the sign-off (29
+  endpoints), -21.2 ps by the flow. The worst paths join registers on late
+  leaves of one fab_clk tap to registers on early leaves of another across
+  the die, which the clock costs up to 62 ps with the derates, and the
+  repair stops 20 to 30 ps short of them; the first ECO round's route lost
+  24 ps against its estimates, for a cause not found. The trial of later
+  capture clocks (section 4) is inconclusive.
+- Nine pins over the slew limit at FF in each mode, not yet traced.
+- The ir, clocks (clock-pin slew at TT) and routing checks, and the
+  constraint checks, did not run on run H; a recording ``signoff run``
+  must run to its end on this layout, and ``runs/signoff.csv`` be written,
+  before ``signoff run --release``.
+- ``make signoff`` from an empty build folder took 6 h 2 min to the final
+  GDS on this machine and about 2 h more of sign-off, which does not fit a
+  working session; the ECO's three rounds took 2 h 43 min of it.
+- The ECO keeps the round with the best worst figure over setup and hold,
+  which kept a round with a shift hold path at -1.1 ps on the flow's
+  extraction (met in the sign-off's timing).

@@ -19,21 +19,25 @@ one `make signoff` from an empty build folder at commit `c5ab333`, on the
 frozen RTL and outline, which reached the final GDS in 21,737 s (6 h 2 min).
 The sign-off command was then started by hand on that build folder (section
 6 of the record), since `--record` and `--release` cannot be given in one
-run; its results are in the record as far as they had come.
+run. It was stopped after 1 h 22 min, ahead of the end of the working
+session, with equivalence, gate-level simulation, RTL comparison, DRC,
+LVS, crossings, grid, power and corners passing in all their own items,
+setup at -23.2 ps and nine pins over the slew limit at FF; the ir, clocks,
+routing and constraint checks did not run, and it gave no verdict.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -21.2 ps (TNS -0.27 ns) in func and capture on run H's final layout, flow extraction, after three ECO rounds; -85.2 ps as routed | `runs/2026-12-27-release-run.rst` |
-| Hold | 0 at every corner | met in func and capture (+5.6 ps at FF); -1.1 ps on one shift path at FF after the third ECO route (flow extraction) | `runs/2026-12-27-release-run.rst` |
+| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -23.2 ps at SS in func and capture, 29 endpoints, 0.3 ns in all (sign-off slack check on run H's final layout); -21.2 ps on the flow's extraction after three ECO rounds, -85.2 ps as routed | `runs/2026-12-27-release-run.rst` |
+| Hold | 0 at every corner | met in every mode at SS, TT and FF (sign-off slack check on run H's final layout); the flow's extraction read -1.1 ps on one shift path at FF | `runs/2026-12-27-release-run.rst` |
 | Function of the final netlist | equal to the RTL | equal: on run H's final netlist the sign-off's equivalence with the synthesized netlist, its gate-level bench (44 runs) and its comparison with the RTL pass in all their own items, each failing only through its stale pending row of run G | `runs/2026-12-27-release-run.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
 | Insertion delay, port to flop | 350 ps at SS | fab_clk 337.7 ps and clu_clk 272.6 ps max on run H's final layout (own CLOCKS check) | `runs/2026-12-27-release-run.rst` |
 | Skew per domain | 80 ps | fab_clk 76.8 ps at SS and 70.3 ps at FF, clu_clk 42.2 ps at SS and 38.5 ps at FF, on run H's final layout (own CLOCKS check) | `runs/2026-12-27-release-run.rst` |
-| Clock-pin slew | 60 ps at TT | not yet judged on run H (the sign-off clocks check had not ended at the time of writing); 17 of 19,252 clock pins over, 68.5 ps worst, on run G | `runs/2026-12-27-release-run.rst` |
+| Clock-pin slew | 60 ps at TT | not judged on run H (the sign-off run was stopped before its clocks check); 17 of 19,252 clock pins over, 68.5 ps worst, on run G | `runs/2026-12-27-release-run.rst` |
 | Utilization over the L | 53% | 52.7% on run H's final layout (own TARGETS check) | `runs/2026-12-27-release-run.rst` |
-| Static IR drop per rail | 3% | at FF 1.31% VDD and 1.29% VSS on run H's final layout (own IR_FF check); at SS not yet measured on run H (sign-off ir check) | `runs/2026-12-27-release-run.rst` |
+| Static IR drop per rail | 3% | at FF 1.31% VDD and 1.29% VSS on run H's final layout (own IR_FF check); at SS not measured on run H (the sign-off run was stopped before its ir check); 3.05% VDD on run F with the address FIFO's straps at 5.4 um (now 2.7 um) | `runs/2026-12-27-release-run.rst` |
 | SLVT share | 32% of cells | 8.66% of cells on run H's final layout (own SLVT check) | `runs/2026-12-27-release-run.rst` |
 | Cells | about 50,000 | 126,708 synthesized, 146,204 with taps after the tree and its repair (run H) | `runs/2026-12-27-release-run.rst` |
 | Coverage, lines and branches | 90% | 100% and 100% (sign-off coverage check passes on run H) | `runs/2026-12-27-release-run.rst` |
@@ -74,17 +78,21 @@ project's own sign-off scripts, and a complete flow from RTL to a routed
 layout, GDS and hand-off views whose read-back passes, run from an empty
 build folder by one `make signoff` (run H).
 
-Open: everything listed in `signoff/pending`. Its rows were written for
-run G and have not yet been brought to run H; the figures of run H are in
-its record.
+Open: everything listed in `signoff/pending`, with the figures of run H
+where its sign-off reached them and of run G where it did not.
 
-- Setup misses by 21.2 ps at SS in func and capture on run H's final
-  layout (flow extraction). The worst paths run from registers on late
+- Setup misses by 23.2 ps at SS in func and capture on run H's final
+  layout (sign-off; 21.2 ps on the flow's extraction). The worst paths run from registers on late
   leaves of one fab_clk tap to registers on early leaves of another
   across the die, which the clock costs up to 62 ps with the on-chip
   variation derate, and the ECO's repair stops 20 to 30 ps short of them.
-- The third ECO round left one shift hold path at -1.1 ps at FF: the
+- Hold is met in every mode by the sign-off. On the flow's extraction the
+  third ECO round left one shift hold path at -1.1 ps at FF, since the
   stage keeps the round with the best worst figure, which was setup's.
+- Nine pins exceed the 0.32 ns slew limit at FF by up to 10 ps, in each
+  mode.
+- The sign-off's ir, clocks (clock-pin slew), routing and constraint
+  checks have not run on run H.
 - Both clock trees meet 350 ps and 80 ps at SS and FF on the routed
   layout (fab_clk 337.7 ps and 76.8 ps at SS).
 - `make signoff` from an empty build folder took 6 h 2 min to the final
