@@ -178,7 +178,8 @@ The final stage (323 s) read the third round's database:
 On the extracted final layout both trees are inside 350 ps and 80 ps at
 SS by the flow's clock report, although the first global route had
 estimated fab_clk at 378.7 ps and 107.5 ps. The layout picture of the
-final database is ``final.png``.
+final database was ``final.png``, which now shows run H's (release-run
+record of 2026-12-27).
 
 The views, ``signoff run`` and the own checks of ``make signoff`` started
 on this layout at 00:05 UTC.

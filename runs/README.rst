@@ -68,13 +68,14 @@ DRC do not apply before routing.
    2026-12-27  release-run (H)         global rt.  -66.7      -0.60     -2.6 (FF)    0         --     fab 70.9 ps skew
    2026-12-27  release-run (H)         routed      -85.2      -3.70     -13.6 (FF)   --        0      24 passes
    2026-12-27  release-run (H, ECO 2)  routed      -28.5      -0.86     +5.5 (FF)    --        0      +86 ECO cells
+   2026-12-27  release-run (H, final)  routed      -21.2      -0.27     -1.1 (FF)    --        0      sign-off -23.2 ps
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
 on are on the frozen RTL and the fixed outline (284 um box, 156.5 um notch).
 
 The layout picture of the placed design (freeze-placement, 284 um L) is
-``place.png``, that of the final database of run G (empty-build, after
+``place.png``, that of the final database of run H (release-run, after
 its ECO) ``final.png``, that of run F's detailed route ``hub-route.png``, and ``cts.png`` shows the cell density after the clock-tree
 stage of the integrated-tree run, on the second floorplan (written by
 ``flow/image.tcl``). Timing in the clock-tree rows and the routed rows is on
@@ -111,7 +112,10 @@ route in the global-route row; the split row is the side run of that record
 with the wide tree nets split, to the end of its global-route stage. The
 release-run rows are run H, from an empty build folder at commit
 ``c5ab333``, with the skew of its first global route in the global-route
-row; its ECO row holds the check of the second of its ECO rounds.
+row; its ECO row holds the check of the second of its three ECO rounds,
+and its final row the third, which the stage kept, with the shift hold
+path at FF in the hold column (the sign-off's timing meets hold) and the
+sign-off's setup in the last column.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
