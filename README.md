@@ -29,7 +29,7 @@ routing and constraint checks did not run, and it gave no verdict.
 |---|---|---|---|
 | Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -23.2 ps at SS in func and capture, 29 endpoints, 0.3 ns in all (sign-off slack check on run H's final layout); -21.2 ps on the flow's extraction after three ECO rounds, -85.2 ps as routed | `runs/2026-12-27-release-run.rst` |
 | Hold | 0 at every corner | met in every mode at SS, TT and FF (sign-off slack check on run H's final layout); the flow's extraction read -1.1 ps on one shift path at FF | `runs/2026-12-27-release-run.rst` |
-| Function of the final netlist | equal to the RTL | equal: on run H's final netlist the sign-off's equivalence with the synthesized netlist, its gate-level bench (44 runs) and its comparison with the RTL pass in all their own items, each failing only through its stale pending row of run G | `runs/2026-12-27-release-run.rst` |
+| Function of the final netlist | equal to the RTL | equal: on run H's final netlist the sign-off's equivalence with the synthesized netlist, its gate-level bench (44 runs) and its comparison with the RTL pass in all their own items (each failed only through run G's pending row, since removed) | `runs/2026-12-27-release-run.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
