@@ -272,9 +272,9 @@ static IR drop measured so far.
    ====================================  ================  ======================================
    Quantity                              Value             Database and run
    ====================================  ================  ======================================
-   Power on the workload, func, SS       126.4 mW          final database of run F (2026-12-26)
+   Power on the workload, func, SS       126.4 mW          final database of run H, sign-off power
    of which SRAM macros (fixed)          36 mW             4, 1 and 2 mW per data, tag and FIFO
-   Static IR drop at SS, VDD and VSS     3.05%, 3.02%      run F, FIFO straps at 5.4 um (now 2.7)
+   Static IR drop at SS, VDD and VSS     1.97%, 1.93%      final database of run H, sign-off ir
    Static IR drop at FF, VDD and VSS     1.31%, 1.29%      final database of run H, own IR_FF check
    ====================================  ================  ======================================
 

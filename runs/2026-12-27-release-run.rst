@@ -313,8 +313,8 @@ The worst arc differs from the flat layout by 0.81 ps (func at SS). The
 pin, clock and read-back tables of the integration notes were written again
 from these views (``doc/tables.tcl``, as ``make views-doc`` runs it).
 
-6.3 Sign-off command
---------------------
+6.3 First sign-off command, stopped
+-----------------------------------
 
 The checks that had ended by the time of writing (``build/signoff/full.log``):
 
@@ -377,24 +377,186 @@ working session, so it gave no verdict and ``runs/signoff.csv`` was not
 written. Its results above
 stand as printed; the checks after them were not run on run H.
 
-7. Left open
+6.4 Recording run
+-----------------
+
+In the next working session the build folder of run H came back intact:
+every stage's stamp matched the content of its inputs at ``7e664e1``, whose
+flow, constraints and RTL are those of ``c5ab333`` (the commits between
+change only records, documents and ``signoff/pending``), so ``make final``
+ran nothing. ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` then ran the
+views (up to date), the own checks and ``signoff run --record`` side by side,
+from 10:58 to 13:40 UTC. The own checks passed again, all eight, with the
+figures of section 6.1. The command's summary, from its log, with the
+passing checks gathered on one line and the figures line shortened:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, equiv, coverage, gatesim, placement,
+         mutants, grid, drc, crossings, rtl, lvs, parasitics, corners, exceptions,
+         constrained, sdc, macros, power, routing, goals
+   OPEN  electrical   16 of 19 items passed, 3820 s
+         fail slew/func/FF: 9 pins over; worst _205282_/A 0.3302 ns (at most 0.32),
+         _205309_/A 0.3299 ns (at most 0.32)   (the same in shift and capture at FF)
+   OPEN  slack        64 of 66 items passed, 3828 s
+         fail setup/func/SS: -0.023218 ns (at least 0), ing2_valid to
+         gen_port[2].u_ing.allowance[1]_reg/D; 29 of 40002 endpoints miss, by 0.3 ns in all
+         fail setup/capture/SS: the same
+   OPEN  clocks       18 of 21 items passed, 8223 s
+         fail slew/func/TT: 76.42 ps (at most 60), u_db.gen_timer[11].gen_lane[0].timer[1]_reg/CLK;
+         44 of 19252 pins over   (the same in shift and capture)
+   FAIL  ir           2 of 3 items passed, 8929 s
+         fail pending/*: nothing fails under the pending row dryas_msf:ir: remove the row
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=126.42 period_ns=1 setup_slack_ns=-0.023218 hold_slack_ns=0.001618
+   SIGNOFF FAIL dryas_msf (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical
+
+The static IR drop at SS passes: 1.97% of VDD and 1.93% of VSS, fed over the
+26 pin shapes of each rail on M7 as ideal supplies; the check failed only
+through its pending row, which was then removed. Power on the workload is
+126.4 mW at SS. Hold is met in every mode with 1.6 ps to spare at worst.
+The clock-pin slew at TT is over 60 ps on 44 of 19,252 pins, worst 76.4 ps
+(run G: 17 pins, 68.5 ps); port-register skew passes. ``make signoff``
+ended FAILED from the command's verdict, with the views and all own checks
+passing. ``runs/signoff.csv`` was committed with ``signoff/pending``
+brought to this verdict (ir removed; slack, electrical and clocks with run
+H's figures and causes) at ``eb101b5``.
+
+7. Causes traced after run H, and three trials
+==============================================
+
+These ran on copies of run H's databases in build folders of their own,
+beside the recording run of section 6.4 and the release run of section
+6.5, with the flow of ``7e664e1`` plus the changes named.
+
+Slew at FF. The nine pins over 0.32 ns are loads of one net, ``net29546``:
+``place29546`` (BUFx10) drives 48 loads over about 23 by 27 um, with
+13 to 65 ps at its output and 330 ps at ``_205282_/A``, across 7.8 kOhm of
+routed wire in 214 segments (21.7 fF of wire). ``repair_design`` finds the
+net ("Found 1 slew violations") but changes nothing, since its Steiner
+estimate of the same pins breaks no limit. A new step of the ECO repair,
+``split_slew_nets`` (``flow/eco_slew.tcl``), gives the farther half of such
+a net's loads, by distance from the driver, to a new buffer at their
+centroid, until no pin is over. On run H's ECO database it placed one
+BUFx6f for 24 of the 48 loads and left no pin over on its estimates.
+A fourth round of the ECO stage with this step, run by hand on run H's
+kept ECO database (6 threads): the func repair placed that one buffer, the
+three modes' repairs changed 23 cells in all, and their route ended with 0
+violations (2,252 s, 22.4 GB). On the flow's extraction every mode then
+read no pin over the slew limit (``_205282_/A`` at 58.9 to 83.6 ps), setup
+-21.2 ps at SS in func and capture (TNS -0.23 ns, from -0.27 ns), and hold
++5.4 ps at FF in shift (from -1.1 ps) and +5.6 ps in func and capture. No
+layout built with the step has yet been through sign-off.
+
+Setup on the port paths. The worst endpoints, the 16 ``allowance``
+registers of port 2, are 190 um from their pin: the input buffer of
+``ing2_valid`` sits at the west edge (x 2.8 um), the allowance registers of
+all four ports at x 187 to 201 um and y 40 to 61 um, beside the AHB
+register file whose refill value they add and whose read mux reads them,
+while each port's ready logic sits at x 90 to 115 um. The path crosses
+the die on three long nets (17.1, 31.1 and 25.5 ps of wire delay). Its
+launch is the port budget, which counts 550 ps from the mean clock
+arrival (301.5 ps, late), and its capture the register's early arrival
+(262.0 ps), with no reconvergence credit between the two. In run H's
+placement (ideal clocks) the same paths were already the worst, at
+-25.8 ps (port 2), -18.2, -11.8 and -9.4 ps.
+
+Trial 1, later capture clocks in a fourth ECO round. The ECO step of
+section 4, made a part of the round's func repair, gave failing registers
+a BUFx2 ahead of their clock pin within the latest arrival of their
+domain, the setup slack of the paths they launch and the hold slack of
+their data inputs. On run H's ECO database the allowances were 8 to 15 ps:
+each register is within 11 to 27 ps (late) of the latest fab_clk register,
+and within 13 to 30 ps of hold, while one BUFx2 and its wire added 21 to
+24 ps. Nine chains went in; setup read -16.5 ps on estimates, from
+-21.2 ps, and fab_clk's latest arrival rose from 337.7 to 344.6 ps, which
+would take the skew past 80 ps. The round was stopped before its route,
+and the step is not in the flow.
+
+Trials 2 and 3, each port's budget logic beside its ready logic. On a
+copy of run H's global placement, a script (not committed) moved each
+port's allowance registers with logic of its unit that feeds them, as one
+piece, to the centroid of the port's ready and line registers, and the
+placement stage ran on the result (about 480 s, 6 threads). The ports'
+worst slack from the valid pin to the allowance, and the worst slack of
+the placement, at SS with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Cells moved
+     - Port 0
+     - Port 1
+     - Port 2
+     - Port 3
+     - WNS (TNS)
+   * - run H
+     - 0
+     - -9.4
+     - -11.8
+     - -25.8
+     - -18.2
+     - -25.8 (-0.81 ns)
+   * - whole cone to the ready logic
+     - 1,198
+     - +29.1
+     - +54.5
+     - -15.6
+     - +0.3
+     - -49.5 (-3.08 ns)
+   * - whole cone, into the free corner area
+     - 1,198
+     - +14.1
+     - +45.0
+     - -14.5
+     - -1.6
+     - -48.6 (-3.79 ns)
+   * - registers and the cells the valid pin reaches
+     - 349
+     - +13.6
+     - +39.3
+     - -21.9
+     - -0.0
+     - -55.3 (-4.07 ns)
+
+Each helped the port paths and cost more elsewhere: the first crowded the
+FIFO macros' corner (density 0.46 to 0.52) and took port 0's head line to
+bank 3 to -49.5 ps; the second, moving the refill adders with the
+registers, took the AHB's refill value to the allowance to -43.7 ps; the
+third, leaving the adders in place, read -55.3 ps from bank 5 to the
+delivery's bank order and -48.6 ps on the AHB read data. None is taken
+into the flow: the allowance registers sit between two sources 190 um
+apart within one cycle, and the trials moved the misses rather than
+removing them.
+
+8. Left open
 ============
 
 - Setup: -23.2 ps at SS in func and capture by the sign-off (29
-  endpoints), -21.2 ps by the flow. The worst paths join registers on late
-  leaves of one fab_clk tap to registers on early leaves of another across
-  the die, which the clock costs up to 62 ps with the derates, and the
-  repair stops 20 to 30 ps short of them; the first ECO round's route lost
-  24 ps against its estimates, for a cause not found. The trial of later
-  capture clocks (section 4) is inconclusive.
-- Nine pins over the slew limit at FF in each mode, not yet traced.
-- The ir, clocks (clock-pin slew at TT) and routing checks, and the
-  constraint checks, did not run on run H; a recording ``signoff run``
-  must run to its end on this layout, and ``runs/signoff.csv`` be written,
-  before ``signoff run --release``.
+  endpoints, 0.3 ns in all), -21.2 ps by the flow. The worst, port 2's
+  allowance registers, lie 190 um from their valid pin (section 7), and
+  the rest join registers on late leaves of one fab_clk tap to registers on
+  early leaves of another across the die. Three attempts are recorded: the
+  ECO's repair in three rounds (section 3) and a fourth (section 7), later
+  capture clocks (sections 4 and 7), and the budget logic moved at
+  placement (section 7). The first ECO round's route lost 24 ps against
+  its estimates, for a cause not found.
+- Nine pins over the slew limit at FF in each mode on run H's layout, all
+  loads of one resistive net; the ECO's new split of such nets removed
+  them on a routed fourth round (section 7), not yet on a layout through
+  sign-off.
+- Clock-pin slew at TT: 44 of 19,252 pins over 60 ps, worst 76.4 ps at
+  ``u_db.gen_timer[11].gen_lane[0].timer[1]_reg/CLK``. A session at TT on
+  the final database found the same 44 pins, all behind clock gates whose
+  output nets the tree does not buffer: the doorbell timers 11 (23 pins,
+  ICGx8DC, 32 loads over 27 by 31 um) and 8 (2 pins), and the mask gates of
+  windows 17, 20, 25, 41 and 63 (19 pins, ICGx5, 20 loads each over up to
+  34 by 19 um). Those nets need a tree of their own or a stronger gate.
 - ``make signoff`` from an empty build folder took 6 h 2 min to the final
-  GDS on this machine and about 2 h more of sign-off, which does not fit a
-  working session; the ECO's three rounds took 2 h 43 min of it.
+  GDS on this machine and 2 h 42 min more of sign-off (section 6.4), which
+  does not fit one working session; the ECO's three rounds took 2 h 43 min
+  of it.
 - The ECO keeps the round with the best worst figure over setup and hold,
   which kept a round with a shift hold path at -1.1 ps on the flow's
-  extraction (met in the sign-off's timing).
+  extraction (met in the sign-off's timing, +1.6 ps at worst).

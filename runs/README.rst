@@ -69,6 +69,11 @@ DRC do not apply before routing.
    2026-12-27  release-run (H)         routed      -85.2      -3.70     -13.6 (FF)   --        0      24 passes
    2026-12-27  release-run (H, ECO 2)  routed      -28.5      -0.86     +5.5 (FF)    --        0      +86 ECO cells
    2026-12-27  release-run (H, final)  routed      -21.2      -0.27     -1.1 (FF)    --        0      sign-off -23.2 ps
+   2026-12-27  release-run (H, sign.)  routed      -23.2      -0.30     +1.6 (all)   --        0      IR SS 1.97% VDD
+   2026-12-27  release-run (H, ECO 4)  routed      -21.2      -0.23     +5.4 (FF)    --        0      +23 cells, 0 slew pins
+   2026-12-27  budget-cones (1)        placement   -49.5      -3.08     -11.9 (FF)   --        --     1,198 cells moved
+   2026-12-27  budget-cones (2)        placement   -48.6      -3.79     -11.9 (FF)   --        --     1,198 cells moved
+   2026-12-27  budget-cones (3)        placement   -55.3      -4.07     -11.9 (FF)   --        --     349 cells moved
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -115,10 +120,17 @@ release-run rows are run H, from an empty build folder at commit
 row; its ECO row holds the check of the second of its three ECO rounds,
 and its final row the third, which the stage kept, with the shift hold
 path at FF in the hold column (the sign-off's timing meets hold) and the
-sign-off's setup in the last column.
+sign-off's setup in the last column. Its sign-off row is the recording
+sign-off run on that layout (worst hold over every mode and corner), and
+its ECO 4 row a fourth ECO round run by hand on it with the split of
+resistive nets, on the flow's extraction (section 7 of the record). The
+budget-cones rows are placement stages on run H's global placement with
+each port's budget logic moved beside its ready logic: the whole cone to
+the ready logic (1), the whole cone into the free area beside it (2), and
+the registers with the cells that the valid pin reaches (3).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
 and the check ``record`` of later runs compares against it. The present one
-comes from run G of the record ``2026-12-26-empty-build.rst``; run H
-writes it again when its ``signoff run`` ends.
+comes from the recording run on run H's final layout (section 6.4 of
+``2026-12-27-release-run.rst``).

@@ -17,27 +17,28 @@ owner's requirements against the latest measurement and the run that made
 it. The layout figures come from run H of `runs/2026-12-27-release-run.rst`:
 one `make signoff` from an empty build folder at commit `c5ab333`, on the
 frozen RTL and outline, which reached the final GDS in 21,737 s (6 h 2 min).
-The sign-off command was then started by hand on that build folder (section
-6 of the record), since `--record` and `--release` cannot be given in one
-run. It was stopped after 1 h 22 min, ahead of the end of the working
-session, with equivalence, gate-level simulation, RTL comparison, DRC,
-LVS, crossings, grid, power and corners passing in all their own items,
-setup at -23.2 ps and nine pins over the slew limit at FF; the ir, clocks,
-routing and constraint checks did not run, and it gave no verdict.
+Its sign-off command stopped at once, since `--record` and `--release`
+cannot be given in one run; on the same build folder, at commit `7e664e1`
+with the same flow, constraints and RTL, `make signoff
+SIGNOFF_ARGS=--record` then ran the sign-off to its verdict in 2 h 42 min
+(section 6.4): SIGNOFF FAIL, with setup, clock-pin slew and slew at FF
+open and IR failing only through a pending row that it no longer needed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -23.2 ps at SS in func and capture, 29 endpoints, 0.3 ns in all (sign-off slack check on run H's final layout); -21.2 ps on the flow's extraction after three ECO rounds, -85.2 ps as routed | `runs/2026-12-27-release-run.rst` |
-| Hold | 0 at every corner | met in every mode at SS, TT and FF (sign-off slack check on run H's final layout); the flow's extraction read -1.1 ps on one shift path at FF | `runs/2026-12-27-release-run.rst` |
+| Hold | 0 at every corner | met in every mode at SS, TT and FF, +1.6 ps at worst (sign-off on run H's final layout); the flow's extraction read -1.1 ps on one shift path at FF | `runs/2026-12-27-release-run.rst` |
 | Function of the final netlist | equal to the RTL | equal: on run H's final netlist the sign-off's equivalence with the synthesized netlist, its gate-level bench (44 runs) and its comparison with the RTL pass in all their own items (each failed only through run G's pending row, since removed) | `runs/2026-12-27-release-run.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
 | Insertion delay, port to flop | 350 ps at SS | fab_clk 337.7 ps and clu_clk 272.6 ps max on run H's final layout (own CLOCKS check) | `runs/2026-12-27-release-run.rst` |
 | Skew per domain | 80 ps | fab_clk 76.8 ps at SS and 70.3 ps at FF, clu_clk 42.2 ps at SS and 38.5 ps at FF, on run H's final layout (own CLOCKS check) | `runs/2026-12-27-release-run.rst` |
-| Clock-pin slew | 60 ps at TT | not judged on run H (the sign-off run was stopped before its clocks check); 17 of 19,252 clock pins over, 68.5 ps worst, on run G | `runs/2026-12-27-release-run.rst` |
+| Clock-pin slew | 60 ps at TT | 44 of 19,252 clock pins over, worst 76.4 ps, all behind seven clock gates whose output nets the tree leaves unbuffered (sign-off clocks check on run H's final layout) | `runs/2026-12-27-release-run.rst` |
+| Signal slew | 0.32 ns at FF | 9 pins over, worst 0.330 ns, all loads of one resistive net (sign-off electrical check on run H's final layout); none after a fourth ECO round with the split of such nets, on the flow's extraction | `runs/2026-12-27-release-run.rst` |
+| Power on the workload | none set | 126.4 mW at SS (sign-off power check on run H's final layout) | `runs/2026-12-27-release-run.rst` |
 | Utilization over the L | 53% | 52.7% on run H's final layout (own TARGETS check) | `runs/2026-12-27-release-run.rst` |
-| Static IR drop per rail | 3% | at FF 1.31% VDD and 1.29% VSS on run H's final layout (own IR_FF check); at SS not measured on run H (the sign-off run was stopped before its ir check); 3.05% VDD on run F with the address FIFO's straps at 5.4 um (now 2.7 um) | `runs/2026-12-27-release-run.rst` |
+| Static IR drop per rail | 3% | at SS 1.97% VDD and 1.93% VSS (sign-off ir check), at FF 1.31% VDD and 1.29% VSS (own IR_FF check), on run H's final layout | `runs/2026-12-27-release-run.rst` |
 | SLVT share | 32% of cells | 8.66% of cells on run H's final layout (own SLVT check) | `runs/2026-12-27-release-run.rst` |
 | Cells | about 50,000 | 126,708 synthesized, 146,204 with taps after the tree and its repair (run H) | `runs/2026-12-27-release-run.rst` |
 | Coverage, lines and branches | 90% | 100% and 100% (sign-off coverage check passes on run H) | `runs/2026-12-27-release-run.rst` |
@@ -78,27 +79,29 @@ project's own sign-off scripts, and a complete flow from RTL to a routed
 layout, GDS and hand-off views whose read-back passes, run from an empty
 build folder by one `make signoff` (run H).
 
-Open: everything listed in `signoff/pending`, with the figures of run H
-where its sign-off reached them and of run G where it did not.
+Open: everything listed in `signoff/pending`, with the figures of run H's
+sign-off.
 
 - Setup misses by 23.2 ps at SS in func and capture on run H's final
-  layout (sign-off; 21.2 ps on the flow's extraction). The worst paths run from registers on late
-  leaves of one fab_clk tap to registers on early leaves of another
-  across the die, which the clock costs up to 62 ps with the on-chip
-  variation derate, and the ECO's repair stops 20 to 30 ps short of them.
-- Hold is met in every mode by the sign-off. On the flow's extraction the
-  third ECO round left one shift hold path at -1.1 ps at FF, since the
-  stage keeps the round with the best worst figure, which was setup's.
-- Nine pins exceed the 0.32 ns slew limit at FF by up to 10 ps, in each
-  mode.
-- The sign-off's ir, clocks (clock-pin slew), routing and constraint
-  checks have not run on run H.
-- Both clock trees meet 350 ps and 80 ps at SS and FF on the routed
-  layout (fab_clk 337.7 ps and 76.8 ps at SS).
+  layout (sign-off; 21.2 ps on the flow's extraction), on 29 endpoints.
+  The worst are port 2's allowance registers, which placement puts beside
+  the AHB register file, 190 um from their valid pin; the rest join
+  registers on late leaves of one fab_clk tap to early leaves of another.
+  The ECO's repair in four rounds, later capture clocks and the budget
+  logic moved at placement are recorded, none closing it (section 7 of the
+  record).
+- Clock-pin slew at TT is over 60 ps on 44 pins (76.4 ps worst), all behind
+  seven clock gates whose output nets the tree does not buffer.
+- Nine pins exceed the 0.32 ns slew limit at FF by up to 10 ps, all loads
+  of one resistive routed net. A split of such nets in the ECO stage left
+  none on a fourth ECO round of run H's layout, on the flow's extraction;
+  no layout built with it has been through sign-off.
+- Hold is met in every mode by the sign-off (+1.6 ps at worst). Static IR
+  drop is 1.97% at SS and 1.31% at FF, and both clock trees meet 350 ps
+  and 80 ps at SS and FF (fab_clk 337.7 ps and 76.8 ps at SS).
 - `make signoff` from an empty build folder took 6 h 2 min to the final
-  GDS on this machine, with three ECO rounds of about an hour each, so
-  the sign-off run does not fit the same working session; `signoff run
-  --release` has not been run.
+  GDS on this machine and 2 h 42 min more of sign-off, more than one
+  working session.
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
 at 1, since the timer passes no rising edge through a gate held open that
