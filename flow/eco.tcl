@@ -9,6 +9,7 @@ source $settings_dir/eco.tcl
 source $settings_dir/test.tcl
 source $flow_dir/backend_common.tcl
 source $flow_dir/eco_nets.tcl
+source $flow_dir/eco_slew.tcl
 
 set summary $report_dir/eco_modes.txt
 
@@ -206,6 +207,8 @@ if { $step eq "repair" } {
   global_route -start_incremental -allow_congestion
   if { $mode eq [lindex $repair_modes 0] } {
     repair_design_held
+    split_slew_nets $eco_slew_cell $eco_slew_rounds $build_dir/eco_nets_routed.txt \
+      $report_dir/eco_slew_$round.rpt
   }
   # From the second round on, the rebuffering of a net from its guides
   # stopped on RSZ-0074 in run F (route to 1 of 2 pins, on a net whose three

@@ -43,8 +43,10 @@ set cts_gate_large_cell  ICGx8DC_ASAP7_75t_SL
 set cts_gate_large_flops 24
 
 # A gate whose flops span more than this many microns (half perimeter) is
-# split in two
-set cts_gate_split_span  70.0
+# split in two. At 70 um, run H's final layout had 44 clock pins over 60 ps
+# of slew at TT, all behind seven gates whose flops spanned 44 to 58 um
+# (release-run record of 2026-12-27); 142 gates span more than 40 um.
+set cts_gate_split_span  40.0
 
 # Sink clusters, and clusters of the clock gates that the tree builder
 # takes for macros

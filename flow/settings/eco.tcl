@@ -19,3 +19,8 @@ set eco_route_attempts   5
 # Rounds of repair, route and extraction, each from the result of the one
 # before, until every mode meets setup and hold
 set eco_rounds           3
+
+# Nets over the slew limit after repair_design give their farther loads to a
+# new buffer (eco_slew.tcl), for at most this many rounds a repair
+set eco_slew_cell        BUFx6f_ASAP7_75t_L
+set eco_slew_rounds      3
