@@ -422,6 +422,39 @@ passing. ``runs/signoff.csv`` was committed with ``signoff/pending``
 brought to this verdict (ir removed; slack, electrical and clocks with run
 H's figures and causes) at ``eb101b5``.
 
+6.5 Release run
+---------------
+
+``signoff run signoff/dryas_msf.toml --release --out build/signoff/release
+-j 10`` then ran on the same final layout at commit ``eb101b5``, from 13:40
+to about 15:52 UTC (its last check, routing, ended at 7,859 s). Under the
+release bars an open item fails, and the figures are compared with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, bench, equiv, coverage, crossings, gatesim,
+         mutants, drc, lvs, rtl, placement, grid, power, parasitics, corners,
+         exceptions, constrained, sdc, ir, macros, routing, goals
+   FAIL  electrical   slew/func/FF, slew/shift/FF, slew/capture/FF: 9 pins over;
+         worst _205282_/A 0.3302 ns (at most 0.32)
+   FAIL  slack        setup/func/SS, setup/capture/SS: -0.023218 ns (at least 0),
+         ing2_valid to gen_port[2].u_ing.allowance[1]_reg/D; 29 of 40002 endpoints miss
+   FAIL  clocks       slew/func/TT, slew/shift/TT, slew/capture/TT: 76.42 ps (at most 60),
+         u_db.gen_timer[11].gen_lane[0].timer[1]_reg/CLK; 44 of 19252 pins over
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL dryas_msf (not signed off): 26 passed; failed: slack, clocks,
+         electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+(the passing checks gathered on one line, the failing items shortened).
+Every figure equals the record, and the three items that fail are the
+three rows of ``signoff/pending``. Release 1.0 is therefore commit
+``eb101b5`` with the block not signed off. Its layout is run H's, built
+by ``make signoff`` from an empty build folder at ``c5ab333``; the commits
+from there to ``eb101b5`` changed no input of any stage (section 6.4), so
+the stamps of every stage matched at the release commit, but the empty
+build itself ran at ``c5ab333``.
+
 7. Causes traced after run H, and three trials
 ==============================================
 
@@ -445,8 +478,27 @@ three modes' repairs changed 23 cells in all, and their route ended with 0
 violations (2,252 s, 22.4 GB). On the flow's extraction every mode then
 read no pin over the slew limit (``_205282_/A`` at 58.9 to 83.6 ps), setup
 -21.2 ps at SS in func and capture (TNS -0.23 ns, from -0.27 ns), and hold
-+5.4 ps at FF in shift (from -1.1 ps) and +5.6 ps in func and capture. No
-layout built with the step has yet been through sign-off.
++5.4 ps at FF in shift (from -1.1 ps) and +5.6 ps in func and capture. The
+step is in the ECO stage from commit ``4d48f95``; no layout built with it
+has yet been through sign-off.
+
+Clock-pin slew at TT. A session at TT on the final database found the 44
+pins of the sign-off's clocks check, all behind seven clock gates whose
+output nets the tree leaves to the gate: the doorbell timers 11 (23 pins,
+ICGx8DC, 32 flops over 27 by 31 um) and 8 (2 pins), and the mask gates of
+windows 17, 20, 25, 41 and 63 (19 pins, ICGx5, 20 flops each, spans of 44
+to 58 um). The tree stage splits a gate in two across its flops only above
+a span (half perimeter) of 70 um; 142 gates span more than 40 um. With
+the span at 40 um (commit ``4d48f95``), the tree stage on run H's placement
+(1,750 s, 4.8 GB, 6 threads) split 132 gates where run H split 15, and
+gave fab_clk 265.6 / 303.3 / 318.6 ps with 53.0 ps of skew and clu_clk
+233.0 / 245.1 / 258.0 ps with 25.0 ps (run H's tree stage: 260.4 / 302.6 /
+324.2 ps with 63.8 ps, and 229.2 / 253.8 / 265.6 ps with 36.4 ps), on
+placement parasitics. The worst clock-pin slew at TT on those estimates
+fell from 58.1 ps (run H's tree; 76.4 ps once routed) to 48.7 ps. Setup at
+the end of that stage read -55.6 ps (TNS -2.26 ns) against run H's
+-42.8 ps (-1.80 ns), before the repair in every mode. No route or
+sign-off has run with it yet.
 
 Setup on the port paths. The worst endpoints, the 16 ``allowance``
 registers of port 2, are 190 um from their pin: the input buffer of
@@ -543,16 +595,15 @@ removing them.
   placement (section 7). The first ECO round's route lost 24 ps against
   its estimates, for a cause not found.
 - Nine pins over the slew limit at FF in each mode on run H's layout, all
-  loads of one resistive net; the ECO's new split of such nets removed
-  them on a routed fourth round (section 7), not yet on a layout through
-  sign-off.
-- Clock-pin slew at TT: 44 of 19,252 pins over 60 ps, worst 76.4 ps at
-  ``u_db.gen_timer[11].gen_lane[0].timer[1]_reg/CLK``. A session at TT on
-  the final database found the same 44 pins, all behind clock gates whose
-  output nets the tree does not buffer: the doorbell timers 11 (23 pins,
-  ICGx8DC, 32 loads over 27 by 31 um) and 8 (2 pins), and the mask gates of
-  windows 17, 20, 25, 41 and 63 (19 pins, ICGx5, 20 loads each over up to
-  34 by 19 um). Those nets need a tree of their own or a stronger gate.
+  loads of one resistive net; the ECO's split of such nets (now in the
+  stage) removed them on a routed fourth round (section 7), not yet on a
+  layout through sign-off.
+- Clock-pin slew at TT: 44 of 19,252 pins over 60 ps on run H's layout,
+  worst 76.4 ps, behind seven clock gates spanning 44 to 58 um (section
+  7). Gates now split above 40 um; on the tree stage's estimates that
+  took the worst from 58.1 to 48.7 ps, not yet routed or signed off.
+- Electrical and clocks: the fixes of section 7 take effect at the next
+  build, which redoes the chain from the tree stage.
 - ``make signoff`` from an empty build folder took 6 h 2 min to the final
   GDS on this machine and 2 h 42 min more of sign-off (section 6.4), which
   does not fit one working session; the ECO's three rounds took 2 h 43 min

@@ -49,14 +49,27 @@ open and IR failing only through a pending row that it no longer needed.
 
 ## Release
 
-Release 1.0 is not made. Its candidate is commit `c5ab333`, the commit of
-run H, whose `make views` writes the hand-off views (GDS, LEF, Liberty of
-func at SS, TT and FF and of shift and capture at SS and FF, netlist, SPEF
-and the SDC of each mode; see `doc/integration.rst`). The release bars
-compare a run's figures with `runs/signoff.csv`, which a run of its own
-must write first, so `signoff run --release` comes after the recording run
-of section 6 of the record; it has not been run. It passes only with
-nothing open, and the items of `signoff/pending` stay open.
+Release 1.0 is commit `eb101b5`, and the block is not signed off in it.
+Its layout is run H's (`runs/2026-12-27-release-run.rst`), built by `make
+signoff` from an empty build folder at `c5ab333`, whose flow, constraints
+and RTL the release commit keeps unchanged; the release commit adds the
+record of run H's sign-off (`runs/signoff.csv`) and the pending rows. `signoff
+run --release` on that layout at the release commit gave `SIGNOFF FAIL
+dryas_msf (not signed off): 26 passed; failed: slack, clocks, electrical`
+(section 6.5 of the record), each figure equal to the record. The three
+open items are those of `signoff/pending`:
+
+- setup -23.2 ps at SS in func and capture on 29 endpoints;
+- clock-pin slew over 60 ps at TT on 44 of 19,252 pins, worst 76.4 ps;
+- slew over 0.32 ns at FF on 9 pins, worst 0.330 ns.
+
+`make views` writes the hand-off views from the final database: GDS with
+the macros merged, LEF with the L outline, Liberty of func at SS, TT and FF
+and of shift and capture at SS and FF, the netlist, SPEF and the SDC of
+each mode (see `doc/integration.rst`). The commits after the release change
+the flow for the next build (a split of resistive nets in the ECO stage,
+clock gates split above a 40 um span); a build at those commits is not
+release 1.0.
 
 ## Status
 
@@ -77,7 +90,8 @@ passing) with mutants and coverage in CI, the three mode SDCs, scan
 stitching into 16 chains with a shift simulation through every chain, the
 project's own sign-off scripts, and a complete flow from RTL to a routed
 layout, GDS and hand-off views whose read-back passes, run from an empty
-build folder by one `make signoff` (run H).
+build folder by one `make signoff` to the final GDS, views and own checks
+(run H).
 
 Open: everything listed in `signoff/pending`, with the figures of run H's
 sign-off.
@@ -91,11 +105,15 @@ sign-off.
   logic moved at placement are recorded, none closing it (section 7 of the
   record).
 - Clock-pin slew at TT is over 60 ps on 44 pins (76.4 ps worst), all behind
-  seven clock gates whose output nets the tree does not buffer.
+  seven clock gates whose flops span 44 to 58 um, which the tree stage did
+  not split below 70 um. It now splits them above 40 um (commit
+  `4d48f95`); on the tree stage's estimates the worst fell from 58.1 to
+  48.7 ps, not yet routed.
 - Nine pins exceed the 0.32 ns slew limit at FF by up to 10 ps, all loads
-  of one resistive routed net. A split of such nets in the ECO stage left
-  none on a fourth ECO round of run H's layout, on the flow's extraction;
-  no layout built with it has been through sign-off.
+  of one resistive routed net. The ECO stage now splits such nets (commit
+  `4d48f95`); on a fourth ECO round of run H's layout that left none, on
+  the flow's extraction, but no layout built with it has been through
+  sign-off.
 - Hold is met in every mode by the sign-off (+1.6 ps at worst). Static IR
   drop is 1.97% at SS and 1.31% at FF, and both clock trees meet 350 ps
   and 80 ps at SS and FF (fab_clk 337.7 ps and 76.8 ps at SS).
