@@ -616,6 +616,12 @@ estimate_parasitics -placement
 repair_design_held
 estimate_parasitics -placement
 
+# Registers that capture input ports take a later clock where their setup
+# from the port misses (port_skew.tcl)
+source $flow_dir/port_skew.tcl
+port_skew $report_dir/port_skew.txt
+puts [exec cat $report_dir/port_skew.txt]
+
 # Setup binds at the slow corner and hold at the fast one. Both corners are
 # loaded, so each repair sees every corner.
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct \
