@@ -27,6 +27,21 @@ proc port_skew_arrival { pin } {
   return [get_property $pin arrival_max_rise]
 }
 
+# Latest clock arrival over the register clock pins of a domain
+proc port_skew_latest { clock } {
+  set worst 0.0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [port_skew_arrival $pin]
+    if { $arrival ne "" && $arrival > $worst } {
+      set worst $arrival
+    }
+  }
+  if { $worst <= 0.0 } {
+    error "port_skew: no clock arrival for $clock"
+  }
+  return $worst
+}
+
 # Worst setup slack of the paths that a register launches
 proc port_skew_launch_slack { inst } {
   set worst 1e9
@@ -52,19 +67,11 @@ proc port_skew { report_file } {
   set latest [dict create]
   set domain_of [dict create]
   foreach clock {fab_clk clu_clk} {
-    set worst 0.0
     foreach pin [all_registers -clock $clock -clock_pins] {
-      set arrival [port_skew_arrival $pin]
-      if { $arrival ne "" && $arrival > $worst } {
-        set worst $arrival
-      }
       dict set domain_of [get_full_name $pin] $clock
     }
-    if { $worst <= 0.0 } {
-      error "port_skew: no clock arrival for $clock"
-    }
-    dict set latest $clock $worst
-    puts $report [format "Latest arrival %s: %.1f ps" $clock $worst]
+    dict set latest $clock [port_skew_latest $clock]
+    puts $report [format "Latest arrival %s: %.1f ps" $clock [dict get $latest $clock]]
   }
 
   # Endpoints of paths from input ports within the need of missing setup
@@ -215,14 +222,7 @@ proc port_skew { report_file } {
   puts $report [format "After: setup slow %.1f ps, hold fast %.1f ps, %d buffers" \
     [sta::worst_slack -scene slow -max] [sta::worst_slack -scene fast -min] $port_skew_buffers]
   foreach clock {fab_clk clu_clk} {
-    set worst 0.0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set arrival [port_skew_arrival $pin]
-      if { $arrival ne "" && $arrival > $worst } {
-        set worst $arrival
-      }
-    }
-    puts $report [format "Latest arrival %s after: %.1f ps" $clock $worst]
+    puts $report [format "Latest arrival %s after: %.1f ps" $clock [port_skew_latest $clock]]
   }
   close $report
 }
