@@ -1,0 +1,140 @@
+.. ==========================================================================
+.. 2026-12-27-port-skew.rst - run I: later clocks for the port capture
+.. registers, split clock gates and the ECO's slew split
+.. ==========================================================================
+
+=====================================================================
+2026-12-27 Run I: later clocks for the registers that capture ports
+=====================================================================
+
+1. Cause and change
+===================
+
+Run H's sign-off missed setup by 23.2 ps at SS, worst from ``ing2_valid``
+to the allowance registers of port 2 (release-run record of 2026-12-27,
+sections 6.4 and 7). A port budget counts from the mean late clock arrival
+of its domain (``at_mean_arrival`` in the constraints), and the register
+that captures the port takes its early arrival, 5% below its late one,
+with no reconvergence credit between the two. On the tree stage of the
+side run of that record (clock gates split above 40 um), the 64 allowance
+registers were clocked at 300 to 304 ps late, at the mean of fab_clk
+(303.3 ps), and so lost about 30 ps against the budget before any wire.
+
+The tree stage now gives such registers a later clock (``flow/port_skew.tcl``,
+commit ``f3e7438``, settings in ``flow/settings/cts.tcl``): after the tree
+and before the repair, each register whose setup from an input port is
+under 15 ps at SS gets a buffer (BUFx8, SLVT) ahead of its clock pin,
+shared by the registers of one leaf net, as long as the delay stays within
+
+- the domain's latest arrival plus 16 ps, less a margin of 5 ps;
+- the setup slack of the paths that the register launches, less 5 ps;
+- its hold slack at the fast corner, less 5 ps.
+
+The overshoot of 16 ps comes from the insertion limit: the tree stage's
+latest arrival was 324.2 ps in run H and 318.7 ps with the gates split,
+and run H's routing added 13.5 ps to it, against 350 ps. Scan inputs are
+left out: they are timed in shift, at a 100 ns period.
+
+Trial on the side run's tree stage (``ctsI`` of the release-run record,
+after its repair, 4 threads, 74 s for the step):
+
+- one buffer stage gave 24 to 33 ps (BUFx4) and 24 to 26 ps (BUFx8);
+- with the latest arrival as the only bound (plus a margin of 5 ps), no
+  leaf net had room for one stage (limits 10 to 14 ps);
+- with an overshoot of 12 ps, three of ten leaf nets took a buffer and the
+  worst allowance path did not change (-57.0 ps);
+- with 16 ps, nine leaf nets took one buffer each (24.0 to 26.1 ps later),
+  setup went from -57.0 to -38.0 ps, and fab_clk's latest arrival from
+  318.7 to 328.7 ps.
+
+2. Run
+======
+
+Run I: ``make route THREADS=6`` (the detailed route and the ECO on 8
+threads, as pinned) at commit ``e8f8468``, started at 17:03 UTC, followed by
+``make final THREADS=6`` in the same checkout. The build folder held run
+H's stages: the stamps of synthesis, floorplan, grid, global placement and
+placement matched, so the run began at the tree stage, with run H's
+placement (byte for byte run G's). It carries three changes since run H:
+
+- clock gates split above a flop span of 40 um (70 um in run H);
+- later clocks for the port capture registers (section 1);
+- the ECO's split of resistive nets over the slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (GB)
+     - Run H (s)
+   * - cts (tree)
+     - 1,393
+     - 4.76
+     - 2,130
+   * - repair_modes
+     - 574
+     - 2.88
+     - 903
+   * - global_route
+     - 1,230
+     - 6.42
+     - 2,004
+
+3. Tree
+=======
+
+The step took nine leaf nets of fab_clk, each with one buffer, 23.9 to
+26.3 ps later; 65 endpoints were under the need, the 64 allowance registers
+(setup -66.6 to -27.0 ps before the repair) and ``u_ahb.state[3]_reg``,
+whose leaf had no room for one stage:
+
+.. code-block:: text
+
+   Before: setup slow -80.4 ps, hold fast -45.4 ps
+   Latest arrival fab_clk: 318.4 ps
+   Leaf clknet_leaf_12_clkbuf_tap_fab_clk_10_net      15 registers, want  27.5, limit  27.5, 1 buffers,  26.3 ps later
+   Leaf clknet_leaf_19_clkbuf_tap_fab_clk_9_net        1 registers, want   9.2, limit  23.0, 0 buffers,   0.0 ps later
+   After: setup slow -80.4 ps, hold fast -45.4 ps, 9 buffers
+   Latest arrival fab_clk after: 327.3 ps
+
+The worst path before the repair was not a port path, so the worst slack
+did not move. The tree as built, with the buffers, on placement parasitics
+(run H's tree stage: fab_clk 259.6 / 302.8 / 324.7 ps with 65.1 ps, clu_clk
+228.5 / 252.5 / 263.9 ps with 35.4 ps):
+
+.. code-block:: text
+
+   Clock        Sinks     Min ps    Mean ps     Max ps    Skew ps    Macros ps
+   clu_clk       2550      231.6      243.8      255.4       23.8      239-249
+   fab_clk      16702      263.1      301.9      326.9       63.9      280-311
+
+fab_clk's latest sinks are now the delayed allowance registers
+(``gen_port[2].u_ing.allowance[12]_reg`` at 326.9 ps). After the tree's
+repair setup read -36.0 ps at SS (TNS -1.37 ns; run H -42.8 ps, -1.80 ns),
+worst from ``ing3_valid`` to port 3's allowance registers, whose capture
+clock is now 277.5 ps early (run H's final layout: 262.0 ps). The path
+still crosses the die: one AND3x4 that drives the charge select of 16
+registers gave 110.5 ps of it. Hold read -21.0 ps at FF. The repair in
+every mode left 8,714 hold cells (run H: 8,491), hold +14.9 ps at FF in
+every mode and setup -29.9 ps at SS (TNS -0.58 ns; run H -38.9 ps).
+
+4. Global route
+===============
+
+The first global route had no overflow on any layer (M2 49.9%, M3 51.6%
+of their resources). On its parasitics, before the stage's repair (run H:
+fab_clk 265.8 / 310.7 / 336.7 ps with 70.9 ps, clu_clk 48.9 ps):
+
+.. code-block:: text
+
+   Clock        Sinks     Min ps    Mean ps     Max ps    Skew ps    Macros ps
+   clu_clk       2550      235.8      250.3      259.8       24.0      245-255
+   fab_clk      16702      270.2      309.3      347.0       76.8      285-327
+
+The latest sink, ``gen_port[2].u_ing.allowance[0]_reg`` at 347.0 ps, is one
+of the delayed registers: the overshoot took fab_clk 3 ps from the
+insertion limit and 3.2 ps from the skew limit on these parasitics. Setup
+on the first route was -62.8 ps (TNS -6.63 ns) and hold -7.5 ps. The
+stage's repair ended at -13.5 ps (TNS -0.01 ns; run H -66.7 ps, -0.60 ns)
+and -3.8 ps of hold at FF.
