@@ -74,6 +74,8 @@ DRC do not apply before routing.
    2026-12-27  budget-cones (1)        placement   -49.5      -3.08     -11.9 (FF)   --        --     1,198 cells moved
    2026-12-27  budget-cones (2)        placement   -48.6      -3.79     -11.9 (FF)   --        --     1,198 cells moved
    2026-12-27  budget-cones (3)        placement   -55.3      -4.07     -11.9 (FF)   --        --     349 cells moved
+   2026-12-27  port-skew (I)           clock tree  -29.9      -0.58     +14.9 (FF)   --        --     fab 63.9 ps skew
+   2026-12-27  port-skew (I)           global rt.  -13.5      -0.01     -3.8 (FF)    0         --     fab 76.8 ps skew
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -127,7 +129,12 @@ resistive nets, on the flow's extraction (section 7 of the record). The
 budget-cones rows are placement stages on run H's global placement with
 each port's budget logic moved beside its ready logic: the whole cone to
 the ready logic (1), the whole cone into the free area beside it (2), and
-the registers with the cells that the valid pin reaches (3).
+the registers with the cells that the valid pin reaches (3). The port-skew
+rows are run I, from the tree stage on run H's placement with later clocks
+for the registers that capture input ports: its clock-tree row is the end
+of the repair in every mode on placement parasitics, with the tree's skew,
+and its global-route row the end of that stage, with the skew of its first
+global route.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
