@@ -317,7 +317,18 @@ sinks (16 taps for ``fab_clk``, 4 for ``clu_clk``), so that a tap near the
 port sits behind the same wire as a far one. Below each tap the tree builder
 adds one or two levels, clock gates get taps of their own, and each macro
 clock pin has a buffer beside it. Taps are then trimmed to the latest tap
-of their domain.
+of their domain. A clock gate whose flops span more than 40 um is split in
+two across them.
+
+A port budget counts from the mean clock arrival of its domain, and a
+register that captures an input port takes its own early arrival, so a
+register clocked at the mean loses the 5% derate of its whole clock path
+against the budget. Registers whose setup from an input port is short of
+15 ps after the tree therefore take one buffer ahead of their clock pin,
+shared by the registers of one leaf net, within the domain's latest
+arrival plus 16 ps and their own launch and hold slack. In run I (port-skew
+record of 2026-12-27) these were the 64 allowance registers, 24 to 26 ps
+later on nine leaf nets.
 
 In shift both domains run on ``scan_clk`` through their controllers, so
 their arrivals must meet there too. The cluster controller's ``scan_clk``
