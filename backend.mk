@@ -23,14 +23,14 @@ BACKEND_SETTINGS := flow/settings/cts.tcl flow/settings/route.tcl
 
 cts_inputs   := $(FLOW_BUILD)/place.odb $(COMMON) flow/settings/place.tcl flow/settings/cts.tcl \
                 flow/cts.tcl flow/clock_trunk.tcl flow/report_clocks.tcl flow/settings/test.tcl flow/scan_restitch.tcl \
-                flow/shift_balance.tcl flow/port_skew.tcl flow/repair_modes.tcl flow/backend_common.tcl $(wildcard constraints/*.sdc)
+                flow/shift_balance.tcl flow/port_skew.tcl flow/clock_skew.tcl flow/repair_modes.tcl flow/backend_common.tcl $(wildcard constraints/*.sdc)
 global_route_inputs := $(FLOW_BUILD)/cts.odb $(COMMON) flow/settings/place.tcl $(BACKEND_SETTINGS) \
                 flow/global_route.tcl flow/backend_common.tcl flow/regions.tcl flow/settings/regions.tcl \
                 flow/report_clocks.tcl
 route_inputs := $(FLOW_BUILD)/route_global.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/droute.tcl \
                 flow/route.tcl
 eco_inputs   := $(FLOW_BUILD)/route.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/place.tcl \
-                flow/settings/droute.tcl flow/settings/eco.tcl flow/settings/test.tcl flow/eco.tcl flow/eco_nets.tcl flow/eco_slew.tcl \
+                flow/settings/droute.tcl flow/settings/eco.tcl flow/settings/test.tcl flow/eco.tcl flow/eco_nets.tcl flow/eco_slew.tcl flow/eco_skew.tcl flow/clock_skew.tcl \
                 flow/backend_common.tcl
 final_inputs := $(FLOW_BUILD)/$(FINAL_FROM).odb $(COMMON) $(BACKEND_SETTINGS) flow/final.tcl \
                 flow/backend_common.tcl \

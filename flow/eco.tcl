@@ -10,6 +10,7 @@ source $settings_dir/test.tcl
 source $flow_dir/backend_common.tcl
 source $flow_dir/eco_nets.tcl
 source $flow_dir/eco_slew.tcl
+source $flow_dir/eco_skew.tcl
 
 set summary $report_dir/eco_modes.txt
 
@@ -209,6 +210,11 @@ if { $step eq "repair" } {
     repair_design_held
     split_slew_nets $eco_slew_cell $eco_slew_rounds $build_dir/eco_nets_routed.txt \
       $report_dir/eco_slew_$round.rpt
+    # Later capture clocks for the registers that still miss setup
+    # (eco_skew.tcl), ahead of the repair, which then sees them
+    later_capture_clocks $eco_skew_cell $eco_skew_margin $eco_skew_min_room $eco_skew_stages \
+      $eco_skew_close $build_dir/eco_nets_routed.txt $report_dir/eco_skew_$round.txt $round
+    puts [exec grep -E {^(Before|After|Latest)} $report_dir/eco_skew_$round.txt]
   }
   # From the second round on, the rebuffering of a net from its guides
   # stopped on RSZ-0074 in run F (route to 1 of 2 pins, on a net whose three

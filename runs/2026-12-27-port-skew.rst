@@ -80,6 +80,22 @@ placement (byte for byte run G's). It carries three changes since run H:
      - 1,230
      - 6.42
      - 2,004
+   * - route (8 threads)
+     - 3,093
+     - 26.58
+     - 4,811
+   * - eco (8 threads, 2 rounds)
+     - 4,865
+     - 22.80
+     - 9,760 (3 rounds)
+   * - final
+     - 257
+     - 5.82
+     - 364
+   * - to the final GDS
+     - about 11,800 (17:03 to 20:20 UTC)
+     -
+     - 17,431 from synthesis (about 13,200 from the tree stage)
 
 3. Tree
 =======
@@ -138,3 +154,65 @@ insertion limit and 3.2 ps from the skew limit on these parasitics. Setup
 on the first route was -62.8 ps (TNS -6.63 ns) and hold -7.5 ps. The
 stage's repair ended at -13.5 ps (TNS -0.01 ns; run H -66.7 ps, -0.60 ns)
 and -3.8 ps of hold at FF.
+
+5. Detailed route and ECO
+=========================
+
+The detailed route converged with 0 violations after 23 passes (3,093 s,
+26.6 GB peak on 8 threads). On the flow's extraction, at the start of the
+ECO stage, setup read -78.1 ps at SS (TNS -4.17 ns; run H -85.2 ps,
+-3.70 ns) and hold -10.3 ps at FF. The allowance registers were no longer
+among the worst endpoints: the 20 worst were bank 5's input registers,
+the match registers ``mr_bank`` of ports 0, 2 and 3, and AHB read data.
+
+The ECO stage ran two rounds and kept the first:
+
+.. code-block:: text
+
+   Pass    Mode     Corner  Setup WNS    Setup TNS   Hold WNS     Hold TNS  ECO cells
+   before1 func     slow        -78.1      -4172.2       -6.7        -17.5          0
+   after1  func     slow        -28.2       -280.7       13.1          0.0         90
+   after1  capture  slow        -30.7       -257.3       13.1          0.0        131
+   check1  func     slow        -89.2      -4700.9       12.6          0.0        131
+   check1  func     fast        152.3          0.0        4.6          0.0        131
+   after2  capture  slow        -27.8       -276.9       12.6          0.0        138
+   check2  func     slow        -89.5      -3208.1       12.6          0.0        138
+   Kept round 1, worst slack -89.2 ps
+
+Each round's repair ended near -28 ps on its estimates, and each route
+read about -89 ps on the same path family, from port 1's head registers to
+bank 5's input registers, which run H's global route had also shown
+(release-run record, section 2). The path now ends on two long nets with
+weak drivers, read from run I's first ECO round:
+
+- ``_211589_`` (OAI21x1) at (96.7, 132.8) um drives one buffer,
+  ``place22166`` (BUFx10), at (189.4, 113.4) um: 25.6 fF of wire, 284.6 ps
+  of slew, 70.9 ps for the gate and 90.6 ps for the buffer behind it;
+- ``place22166`` drives bank 5's input logic at (249, 81) um over 15.8 fF;
+  the first round's repair put its new buffer ``eco_rebuffer45533``
+  (BUFx12f) at the far end, beside the loads, where it took 71.0 ps.
+
+The clock costs the path 52.4 ps (launch 322.4 ps late, capture 256.0 ps
+early, 14.0 ps of reconvergence credit). The repair sizes and swaps but
+does not buffer from the second round on (RSZ-0074 in run F), and the
+slew of 284.6 ps stays under the limit of 320 ps, so neither repair
+splits the 112 um net.
+
+6. Final layout
+===============
+
+The final stage wrote the GDS at 20:20 UTC. On the flow's extraction:
+setup -89.2 ps at SS (TNS -4.70 ns), hold +4.6 ps at FF, no router
+violation, every net routed. The trees (run H's final layout: fab_clk
+260.9 / 302.1 / 337.7 ps with 76.8 ps of skew, clu_clk 42.2 ps, from the
+own CLOCKS check):
+
+.. code-block:: text
+
+   Clock        Sinks     Min ps    Mean ps     Max ps    Skew ps    Macros ps
+   clu_clk       2550      230.6      248.1      268.4       37.8      259-268
+   fab_clk      16702      263.7      303.7      341.8       78.1      280-324
+
+fab_clk's skew, 78.1 ps, is 1.9 ps under the limit of 80 ps: the later
+allowance registers set its latest arrival. No sign-off or own check has
+run on this layout; its setup is 66 ps worse than run H's.

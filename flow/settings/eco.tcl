@@ -24,3 +24,15 @@ set eco_rounds           3
 # new buffer (eco_slew.tcl), for at most this many rounds a repair
 set eco_slew_cell        BUFx6f_ASAP7_75t_L
 set eco_slew_rounds      3
+
+# Later capture clocks (eco_skew.tcl): a register that misses setup at SS
+# takes a buffer ahead of its clock pin, shared by the failing registers of
+# its leaf net, within the latest arrival of its domain, its launch slack
+# and its hold slack, each less the margin (ps). One buffer gave 21 to
+# 27 ps on run I's routed tree, so a register with less room than
+# min_room is left alone; a chain within eco_skew_close of its target stops.
+set eco_skew_cell      BUFx8_ASAP7_75t_SL
+set eco_skew_margin    5.0
+set eco_skew_min_room  27.0
+set eco_skew_stages    3
+set eco_skew_close     12.0
