@@ -120,6 +120,17 @@ sign-off.
 - `make signoff` from an empty build folder took 6 h 2 min to the final
   GDS on this machine and 2 h 42 min more of sign-off, more than one
   working session.
+- Run I (`runs/2026-12-27-port-skew.rst`) rebuilt run H's layout from
+  the tree stage with the clock-gate split, the ECO's net split and later
+  clocks for the registers that capture input ports (commit `e8f8468`).
+  The port paths left the worst endpoints, but the final layout read
+  -89.2 ps of setup on the flow's extraction, on two long nets with weak
+  drivers from port 1's head registers to bank 5, which the ECO did not
+  buffer, and fab_clk's skew 78.1 ps. No sign-off has run on it, and the
+  figures above stay those of run H. The ECO stage now also gives later
+  clocks to registers that still miss setup (commit `4729448`); on run
+  I's first ECO round that read -62.0 ps once routed, against -89.5 ps
+  for the stage's own second round. No layout has been built with it.
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
 at 1, since the timer passes no rising edge through a gate held open that
