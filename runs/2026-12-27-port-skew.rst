@@ -216,3 +216,43 @@ own CLOCKS check):
 fab_clk's skew, 78.1 ps, is 1.9 ps under the limit of 80 ps: the later
 allowance registers set its latest arrival. No sign-off or own check has
 run on this layout; its setup is 66 ps worse than run H's.
+
+7. Later capture clocks in the ECO, a side trial
+================================================
+
+On a copy of run I's first ECO round (its routed database and extraction,
+the state that the stage kept), a step in a session of its own gave every
+register that missed setup at SS a buffer (BUFx8, SLVT) ahead of its clock
+pin, shared by the failing registers of its leaf net, within the latest
+arrival of its domain (fab_clk 341.8 ps, set by the delayed allowance
+registers), its launch slack and its hold slack, each less 5 ps. A
+register with less than 27 ps of room was left alone, since one buffer
+gave 21 to 27 ps; a first version that let the tightest register of a leaf
+net bound the whole net placed no buffer on the worst leaf nets and left
+the worst slack at -89.3 ps. The step placed 65 buffers on 64 leaf nets
+(setup -89.2 to -70.8 ps on estimates, TNS -4.70 to -2.36 ns, hold
+-9.7 ps at FF), and the ECO's three repairs of a second round, its route
+(0 violations) and its checks followed, by the flow's own ECO steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second round
+     - Repairs, on estimates
+     - Routed, on the flow's extraction
+   * - the stage's own
+     - -27.8 ps (TNS -0.28 ns)
+     - -89.5 ps (TNS -3.21 ns)
+   * - with later capture clocks
+     - -15.6 ps (TNS -0.07 ns)
+     - -62.0 ps (TNS -1.08 ns)
+
+Hold stayed at +4.9 ps at FF in every mode. The 65 new clock nets had no
+routing guides, since the step ran outside the incremental global route of
+the repair sessions, and the router left them unrouted: the check times
+them without wire (0.5 fF or so of wire each, on 1 to 15 loads nearby).
+The worst path was still the bank 5 family with its two long nets. The
+step is in the ECO stage from commit ``4729448``, inside the first mode's
+repair and its incremental route, with the procedures that it shares with
+the tree stage's step in ``flow/clock_skew.tcl``; no layout has been built
+with it.
