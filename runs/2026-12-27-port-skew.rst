@@ -215,7 +215,8 @@ own CLOCKS check):
 
 fab_clk's skew, 78.1 ps, is 1.9 ps under the limit of 80 ps: the later
 allowance registers set its latest arrival. No sign-off or own check has
-run on this layout; its setup is 66 ps worse than run H's.
+run on this layout; its setup is 66 ps worse than run H's. Its picture is
+``port-skew.png`` (written by ``flow/image.tcl``).
 
 7. Later capture clocks in the ECO, a side trial
 ================================================
@@ -256,3 +257,38 @@ step is in the ECO stage from commit ``4729448``, inside the first mode's
 repair and its incremental route, with the procedures that it shares with
 the tree stage's step in ``flow/clock_skew.tcl``; no layout has been built
 with it.
+
+8. Longer wires buffered at the global route, a side trial
+==========================================================
+
+The two long nets of section 5 run from an OAI21x1, the largest OAI21 of
+the library, so the repair cannot size their driver up; their slew stays
+under the limit, so the design-rule repair leaves them. A copy of the
+global-route stage in a working tree of its own, on run I's tree database,
+gave its design-rule repairs ``-max_wire_length 80`` (um). The resizer
+warned at once:
+
+.. code-block:: text
+
+   [WARNING RSZ-0065] max wire length less than 151u increases wire delays.
+
+Its first repair found 10 nets to mend where run I's found 5, and the
+stage ended at -83.0 ps of setup (TNS -20.28 ns) and -1.6 ps of hold, where
+run I's ended at -13.5 ps (TNS -0.01 ns). The trial was not routed and the
+setting is not in the flow.
+
+9. Left open
+============
+
+- Setup: run I's final layout misses by 89.2 ps on the flow's extraction,
+  on the bank 5 path family with its two long nets from weak drivers; the
+  ECO's later capture clocks (section 7) took the same round to -62.0 ps
+  once routed. A repair that buffers such nets near their driver, or a
+  placement that keeps the driver near bank 5, is not yet tried.
+- fab_clk's skew is 78.1 ps on run I's final layout, 1.9 ps under its
+  limit, since the later allowance registers set its latest arrival.
+- Clock-pin slew at TT and slew at FF: the fixes are in run I's layout,
+  but no own check or sign-off has read it.
+- A make in the same build folder at commit ``a4d3109`` reran the tree
+  stage from 21:02 UTC, since the shared procedures had moved into
+  ``flow/clock_skew.tcl`` (section 7).

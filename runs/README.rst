@@ -76,6 +76,10 @@ DRC do not apply before routing.
    2026-12-27  budget-cones (3)        placement   -55.3      -4.07     -11.9 (FF)   --        --     349 cells moved
    2026-12-27  port-skew (I)           clock tree  -29.9      -0.58     +14.9 (FF)   --        --     fab 63.9 ps skew
    2026-12-27  port-skew (I)           global rt.  -13.5      -0.01     -3.8 (FF)    0         --     fab 76.8 ps skew
+   2026-12-27  port-skew (I)           routed      -78.1      -4.17     -10.3 (FF)   --        0      23 passes
+   2026-12-27  port-skew (I, final)    routed      -89.2      -4.70     +4.6 (FF)    --        0      fab 78.1 ps skew
+   2026-12-27  port-skew (ECO skew)    routed      -62.0      -1.08     +4.9 (FF)    --        0      +65 clock buffers
+   2026-12-27  port-skew (wire 80 um)  global rt.  -83.0      -20.28    -1.6 (FF)    --        --     not routed
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -134,7 +138,12 @@ rows are run I, from the tree stage on run H's placement with later clocks
 for the registers that capture input ports: its clock-tree row is the end
 of the repair in every mode on placement parasitics, with the tree's skew,
 and its global-route row the end of that stage, with the skew of its first
-global route.
+global route. Its routed row is the start of its ECO stage on the flow's
+extraction, its final row the kept first ECO round (the final layout,
+``port-skew.png``), the ECO-skew row the side trial of a second round with
+later capture clocks (65 of its new clock nets unrouted), and the
+wire-80-um row the side trial of the global-route stage with a maximum
+wire length of 80 um in its design-rule repairs.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
