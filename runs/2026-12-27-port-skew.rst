@@ -289,6 +289,6 @@ setting is not in the flow.
   limit, since the later allowance registers set its latest arrival.
 - Clock-pin slew at TT and slew at FF: the fixes are in run I's layout,
   but no own check or sign-off has read it.
-- A make in the same build folder at commit ``a4d3109`` reran the tree
+- A make in the same build folder with the flow of commit ``4729448`` reran the tree
   stage from 21:02 UTC, since the shared procedures had moved into
   ``flow/clock_skew.tcl`` (section 7).
