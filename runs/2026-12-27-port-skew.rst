@@ -291,4 +291,8 @@ setting is not in the flow.
   but no own check or sign-off has read it.
 - A make in the same build folder with the flow of commit ``4729448`` reran the tree
   stage from 21:02 UTC, since the shared procedures had moved into
-  ``flow/clock_skew.tcl`` (section 7).
+  ``flow/clock_skew.tcl`` (section 7). Its tree stage read -36.0 ps (TNS
+  -1.37 ns) as in run I, and its global-route stage ended at 21:54 with run
+  I's figures (-13.5 ps, TNS -0.01 ns, hold -3.8 ps), though the databases
+  were not byte for byte the same; it was stopped at the start of the
+  detailed route, so the next make starts there.
