@@ -473,13 +473,13 @@ gives the shortest phases of two-pulse captures.
 
 .. table:: Clock controller simulation
 
-   =========  =========  ======  ==========================  ==========================
-   Run        Captures   Misses  fab_clk high / low (ps)     clu_clk high / low (ps)
-   =========  =========  ======  ==========================  ==========================
-   RTL        3 x 32,000 0       500 / 500                   500 / 500
-   SS         32,000     0       506 / 494 (flop 519 / 481)  505 / 495 (flop 516 / 484)
-   FF         32,000     0       501 / 499 (flop 508 / 492)  501 / 499 (flop 504 / 496)
-   =========  =========  ======  ==========================  ==========================
+   =========  ==========  ======  ==========================  ==========================
+   Run        Captures    Misses  fab_clk high / low (ps)     clu_clk high / low (ps)
+   =========  ==========  ======  ==========================  ==========================
+   RTL        3 x 32,000  0       500 / 500                   500 / 500
+   SS         32,000      0       506 / 494 (flop 519 / 481)  505 / 495 (flop 516 / 484)
+   FF         32,000      0       501 / 499 (flop 508 / 492)  501 / 499 (flop 504 / 496)
+   =========  ==========  ======  ==========================  ==========================
 
 The three RTL runs put 0, 250 and 500 ps of delay on the cluster
 controller's ``scan_clk`` input, covering the shift balance that is sized
