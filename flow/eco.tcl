@@ -11,6 +11,7 @@ source $flow_dir/backend_common.tcl
 source $flow_dir/eco_nets.tcl
 source $flow_dir/eco_slew.tcl
 source $flow_dir/eco_skew.tcl
+source $flow_dir/eco_drive.tcl
 
 set summary $report_dir/eco_modes.txt
 
@@ -210,6 +211,11 @@ if { $step eq "repair" } {
     repair_design_held
     split_slew_nets $eco_slew_cell $eco_slew_rounds $build_dir/eco_nets_routed.txt \
       $report_dir/eco_slew_$round.rpt
+    # Buffers beside weak drivers of long nets on failing paths
+    # (eco_drive.tcl)
+    buffer_weak_drivers $eco_drive_cell $eco_drive_max_strength $eco_drive_min_length \
+      $eco_drive_endpoints $build_dir/eco_nets_routed.txt $report_dir/eco_drive_$round.txt $round
+    puts [exec grep -E {^(Before|After)} $report_dir/eco_drive_$round.txt]
     # Later capture clocks for the registers that still miss setup
     # (eco_skew.tcl), ahead of the repair, which then sees them
     later_capture_clocks $eco_skew_cell $eco_skew_margin $eco_skew_min_room $eco_skew_stages \

@@ -36,3 +36,13 @@ set eco_skew_margin    5.0
 set eco_skew_min_room  27.0
 set eco_skew_stages    3
 set eco_skew_close     12.0
+
+# Buffers beside weak drivers (eco_drive.tcl): a net on a path that misses
+# setup at SS, driven by a cell of drive strength eco_drive_max_strength or
+# less, whose farthest load lies eco_drive_min_length um or more away, takes
+# a buffer beside its driver, read from the worst eco_drive_endpoints
+# failing endpoints. Run I's worst path crossed 112 um from an OAI21x1.
+set eco_drive_cell          BUFx6f_ASAP7_75t_SL
+set eco_drive_max_strength  2
+set eco_drive_min_length    50.0
+set eco_drive_endpoints     1000
