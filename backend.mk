@@ -30,7 +30,7 @@ global_route_inputs := $(FLOW_BUILD)/cts.odb $(COMMON) flow/settings/place.tcl $
 route_inputs := $(FLOW_BUILD)/route_global.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/droute.tcl \
                 flow/route.tcl
 eco_inputs   := $(FLOW_BUILD)/route.odb $(COMMON) $(BACKEND_SETTINGS) flow/settings/place.tcl \
-                flow/settings/droute.tcl flow/settings/eco.tcl flow/settings/test.tcl flow/eco.tcl flow/eco_nets.tcl flow/eco_slew.tcl flow/eco_skew.tcl flow/eco_drive.tcl flow/clock_skew.tcl \
+                flow/settings/droute.tcl flow/settings/eco.tcl flow/settings/test.tcl flow/eco.tcl flow/eco_nets.tcl flow/eco_slew.tcl flow/eco_skew.tcl flow/eco_drive.tcl flow/eco_launch.tcl flow/clock_skew.tcl \
                 flow/backend_common.tcl
 final_inputs := $(FLOW_BUILD)/$(FINAL_FROM).odb $(COMMON) $(BACKEND_SETTINGS) flow/final.tcl \
                 flow/backend_common.tcl \

@@ -12,6 +12,7 @@ source $flow_dir/eco_nets.tcl
 source $flow_dir/eco_slew.tcl
 source $flow_dir/eco_skew.tcl
 source $flow_dir/eco_drive.tcl
+source $flow_dir/eco_launch.tcl
 
 set summary $report_dir/eco_modes.txt
 
@@ -221,6 +222,11 @@ if { $step eq "repair" } {
     later_capture_clocks $eco_skew_cell $eco_skew_margin $eco_skew_min_room $eco_skew_stages \
       $eco_skew_close $build_dir/eco_nets_routed.txt $report_dir/eco_skew_$round.txt $round
     puts [exec grep -E {^(Before|After|Latest)} $report_dir/eco_skew_$round.txt]
+    # Earlier clocks for the registers that launch what still misses
+    # (eco_launch.tcl)
+    earlier_launch_clocks $eco_launch_margin $eco_launch_distance $eco_launch_min_gain \
+      $build_dir/eco_nets_routed.txt $report_dir/eco_launch_$round.txt
+    puts [exec grep -E {^(Before|After)} $report_dir/eco_launch_$round.txt]
   }
   # From the second round on, the rebuffering of a net from its guides
   # stopped on RSZ-0074 in run F (route to 1 of 2 pins, on a net whose three
@@ -332,13 +338,22 @@ if { $step eq "route" } {
       }
     }
   }
+  # Nets whose pins changed without a changed cell: a clock pin moved to
+  # another leaf (eco_launch.tcl)
+  set moved_pins 0
+  foreach name [changed_net_names $build_dir/eco_nets_routed.txt] {
+    if { ![dict exists $nets $name] } {
+      dict set nets $name [$block findNet $name]
+      incr moved_pins
+    }
+  }
   foreach net [dict values $nets] {
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again"
+  puts "ECO: [llength $changed] cells added, resized or moved, [dict size $nets] nets routed again ($moved_pins for moved pins alone)"
 
   detailed_route \
     -output_drc $report_dir/eco_drc.rpt \

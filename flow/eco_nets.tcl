@@ -33,12 +33,11 @@ proc net_pin_names { net } {
   return [lsort $pins]
 }
 
-# Gives a Steiner estimate to every signal net whose pins differ from those
-# written by write_net_pins on the routed database. Returns the number of
-# nets estimated. Fails on a net that the timer does not know.
-proc estimate_changed_nets { file } {
+# Signal nets whose pins differ from those written by write_net_pins on
+# the routed database, as a list of names. Fails on a missing or empty file.
+proc changed_net_names { file } {
   if { ![file exists $file] } {
-    error "estimate_changed_nets: $file is missing"
+    error "changed_net_names: $file is missing"
   }
   set routed [dict create]
   set handle [open $file]
@@ -47,9 +46,9 @@ proc estimate_changed_nets { file } {
   }
   close $handle
   if { [dict size $routed] == 0 } {
-    error "estimate_changed_nets: $file lists no nets"
+    error "changed_net_names: $file lists no nets"
   }
-  set estimated 0
+  set names {}
   foreach net [[ord::get_db_block] getNets] {
     if { [$net isSpecial] } {
       continue
@@ -62,6 +61,17 @@ proc estimate_changed_nets { file } {
     if { [dict exists $routed $name] && [dict get $routed $name] eq $pins } {
       continue
     }
+    lappend names $name
+  }
+  return $names
+}
+
+# Gives a Steiner estimate to every signal net whose pins changed since the
+# route. Returns the number of nets estimated. Fails on a net that the timer
+# does not know.
+proc estimate_changed_nets { file } {
+  set estimated 0
+  foreach name [changed_net_names $file] {
     set sta_net [sta::find_net $name]
     if { $sta_net eq "NULL" || $sta_net eq "" } {
       error "estimate_changed_nets: the timer has no net $name"

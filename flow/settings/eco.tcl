@@ -46,3 +46,12 @@ set eco_drive_cell          BUFx6f_ASAP7_75t_SL
 set eco_drive_max_strength  2
 set eco_drive_min_length    50.0
 set eco_drive_endpoints     1000
+
+# Earlier launch clocks (eco_launch.tcl): a register that launches a path
+# missing setup at SS moves its clock pin to a leaf net within
+# eco_launch_distance um (its driver) that arrives earlier, from the same
+# source, keeping its input setup slack and output hold slack the margin
+# (ps) above the gain; a gain under eco_launch_min_gain is not taken.
+set eco_launch_margin    5.0
+set eco_launch_distance  15.0
+set eco_launch_min_gain  3.0
