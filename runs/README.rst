@@ -80,6 +80,12 @@ DRC do not apply before routing.
    2026-12-27  port-skew (I, final)    routed      -89.2      -4.70     +4.6 (FF)    --        0      fab 78.1 ps skew
    2026-12-27  port-skew (ECO skew)    routed      -62.0      -1.08     +4.9 (FF)    --        0      +65 clock buffers
    2026-12-27  port-skew (wire 80 um)  global rt.  -83.0      -20.28    -1.6 (FF)    --        --     not routed
+   2026-12-28  weak-drivers (trial)    routed      -28.8      -0.37     +3.5 (FF)    --        0      +23 driver buffers
+   2026-12-28  weak-drivers (J)        routed      -73.5      -3.79     -12.3 (FF)   --        0      24 passes
+   2026-12-28  weak-drivers (ECO 1)    routed      -17.6      -0.30     +3.7 (all)   --        0      sign-off, side run
+   2026-12-28  weak-drivers (final)    routed      -2.8       -0.01     +5.1 (FF)    --        0      fab 78.3 ps skew
+   2026-12-28  weak-drivers (round 4)  routed      -16.0      -0.06     +5.1 (FF)    --        0      stage as committed
+   2026-12-28  weak-drivers (launch)   routed      +0.1       0.00      +5.1 (FF)    --        0      1 clock pin moved
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -143,7 +149,15 @@ extraction, its final row the kept first ECO round (the final layout,
 ``port-skew.png``), the ECO-skew row the side trial of a second round with
 later capture clocks (65 of its new clock nets unrouted), and the
 wire-80-um row the side trial of the global-route stage with a maximum
-wire length of 80 um in its design-rule repairs.
+wire length of 80 um in its design-rule repairs. The weak-drivers rows are run J, on the
+flow of commit ``0a99ff0`` from run I's tree and global route: the trial
+row is the second ECO round with the buffers beside weak drivers on a copy
+of run I's first round, the J row the start of run J's ECO stage, the ECO 1
+row the sign-off run on its first round (a side run with a copied
+configuration; worst hold over every mode and corner), the final row the
+kept third round (``weak-drivers.png``), and the round-4 and launch rows
+the two side trials of a fourth round on it, without and with the earlier
+launch clock.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),

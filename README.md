@@ -24,22 +24,32 @@ SIGNOFF_ARGS=--record` then ran the sign-off to its verdict in 2 h 42 min
 (section 6.4): SIGNOFF FAIL, with setup, clock-pin slew and slew at FF
 open and IR failing only through a pending row that it no longer needed.
 
+Run J of `runs/2026-12-28-weak-drivers.rst` is the latest layout: the flow
+of commit `0a99ff0` from run I's clock trees, with buffers beside weak
+drivers of long nets and later capture clocks in each ECO round. Its final
+layout reads -2.8 ps of setup on the flow's extraction and passes every
+own check; no `make signoff` has run on it. A sign-off run on its first
+ECO round (a side run with a copied configuration) failed only setup
+(-17.6 ps, equal to the flow's check), clock-pin slew (2 pins) and the
+record of the copied name. Where the table names run J, its figures
+replace run H's.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -23.2 ps at SS in func and capture, 29 endpoints, 0.3 ns in all (sign-off slack check on run H's final layout); -21.2 ps on the flow's extraction after three ECO rounds, -85.2 ps as routed | `runs/2026-12-27-release-run.rst` |
-| Hold | 0 at every corner | met in every mode at SS, TT and FF, +1.6 ps at worst (sign-off on run H's final layout); the flow's extraction read -1.1 ps on one shift path at FF | `runs/2026-12-27-release-run.rst` |
+| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -2.8 ps at SS in func and capture, 8 endpoints, TNS -9.0 ps, on the flow's extraction of run J's final layout (no sign-off); -17.6 ps in the sign-off of run J's first ECO round; +0.1 ps in every mode after a fourth ECO round with an earlier launch clock (side trial); run H's sign-off -23.2 ps | `runs/2026-12-28-weak-drivers.rst`, `runs/2026-12-27-release-run.rst` |
+| Hold | 0 at every corner | met in every mode at SS, TT and FF, +3.7 ps at worst (sign-off of run J's first ECO round); +5.1 ps at FF on run J's final layout (flow's extraction) | `runs/2026-12-28-weak-drivers.rst` |
 | Function of the final netlist | equal to the RTL | equal: on run H's final netlist the sign-off's equivalence with the synthesized netlist, its gate-level bench (44 runs) and its comparison with the RTL pass in all their own items (each failed only through run G's pending row, since removed) | `runs/2026-12-27-release-run.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
-| Insertion delay, port to flop | 350 ps at SS | fab_clk 337.7 ps and clu_clk 272.6 ps max on run H's final layout (own CLOCKS check) | `runs/2026-12-27-release-run.rst` |
-| Skew per domain | 80 ps | fab_clk 76.8 ps at SS and 70.3 ps at FF, clu_clk 42.2 ps at SS and 38.5 ps at FF, on run H's final layout (own CLOCKS check) | `runs/2026-12-27-release-run.rst` |
-| Clock-pin slew | 60 ps at TT | 44 of 19,252 clock pins over, worst 76.4 ps, all behind seven clock gates whose output nets the tree leaves unbuffered (sign-off clocks check on run H's final layout) | `runs/2026-12-27-release-run.rst` |
-| Signal slew | 0.32 ns at FF | 9 pins over, worst 0.330 ns, all loads of one resistive net (sign-off electrical check on run H's final layout); none after a fourth ECO round with the split of such nets, on the flow's extraction | `runs/2026-12-27-release-run.rst` |
+| Insertion delay, port to flop | 350 ps at SS | fab_clk 342.1 ps and clu_clk 268.3 ps max on run J's final layout (own CLOCKS check) | `runs/2026-12-28-weak-drivers.rst` |
+| Skew per domain | 80 ps | fab_clk 78.2 ps at SS and 68.2 ps at FF, clu_clk 37.7 ps at SS and 23.8 ps at FF, on run J's final layout (own CLOCKS check) | `runs/2026-12-28-weak-drivers.rst` |
+| Clock-pin slew | 60 ps at TT | 2 of 19,252 clock pins over, worst 64.6 ps (sign-off clocks check of run J's first ECO round); run H: 44 pins, 76.4 ps | `runs/2026-12-28-weak-drivers.rst` |
+| Signal slew | 0.32 ns at FF | none over (sign-off electrical check of run J's first ECO round); run H: 9 pins, worst 0.330 ns | `runs/2026-12-28-weak-drivers.rst` |
 | Power on the workload | none set | 126.4 mW at SS (sign-off power check on run H's final layout) | `runs/2026-12-27-release-run.rst` |
-| Utilization over the L | 53% | 52.7% on run H's final layout (own TARGETS check) | `runs/2026-12-27-release-run.rst` |
-| Static IR drop per rail | 3% | at SS 1.97% VDD and 1.93% VSS (sign-off ir check), at FF 1.31% VDD and 1.29% VSS (own IR_FF check), on run H's final layout | `runs/2026-12-27-release-run.rst` |
-| SLVT share | 32% of cells | 8.66% of cells on run H's final layout (own SLVT check) | `runs/2026-12-27-release-run.rst` |
+| Utilization over the L | 53% | 52.8% on run J's final layout (own TARGETS check) | `runs/2026-12-28-weak-drivers.rst` |
+| Static IR drop per rail | 3% | at SS 1.97% VDD and 1.93% VSS (sign-off ir check of run J's first ECO round), at FF 1.31% VDD and 1.29% VSS on run J's final layout (own IR_FF check) | `runs/2026-12-28-weak-drivers.rst` |
+| SLVT share | 32% of cells | 8.74% of cells on run J's final layout (own SLVT check) | `runs/2026-12-28-weak-drivers.rst` |
 | Cells | about 50,000 | 126,708 synthesized, 146,204 with taps after the tree and its repair (run H) | `runs/2026-12-27-release-run.rst` |
 | Coverage, lines and branches | 90% | 100% and 100% (sign-off coverage check passes on run H) | `runs/2026-12-27-release-run.rst` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor changes only the free delivery order of a bank (sign-off mutants check passes on run H) | `runs/2026-12-25-signoff.rst`, `runs/2026-12-27-release-run.rst` |
@@ -67,8 +77,10 @@ open items are those of `signoff/pending`:
 the macros merged, LEF with the L outline, Liberty of func at SS, TT and FF
 and of shift and capture at SS and FF, the netlist, SPEF and the SDC of
 each mode (see `doc/integration.rst`). The commits after the release change
-the flow for the next build (a split of resistive nets in the ECO stage,
-clock gates split above a 40 um span); a build at those commits is not
+the flow for the next build (a split of resistive nets, later capture
+clocks, buffers beside weak drivers and earlier launch clocks in the ECO
+stage; later clocks for the port capture registers and clock gates split
+above a 40 um span at the tree stage); a build at those commits is not
 release 1.0.
 
 ## Status
@@ -93,44 +105,31 @@ layout, GDS and hand-off views whose read-back passes, run from an empty
 build folder by one `make signoff` to the final GDS, views and own checks
 (run H).
 
-Open: everything listed in `signoff/pending`, with the figures of run H's
-sign-off.
+Open: everything listed in `signoff/pending`, with the figures of run J
+(`runs/2026-12-28-weak-drivers.rst`).
 
-- Setup misses by 23.2 ps at SS in func and capture on run H's final
-  layout (sign-off; 21.2 ps on the flow's extraction), on 29 endpoints.
-  The worst are port 2's allowance registers, which placement puts beside
-  the AHB register file, 190 um from their valid pin; the rest join
-  registers on late leaves of one fab_clk tap to early leaves of another.
-  The ECO's repair in four rounds, later capture clocks and the budget
-  logic moved at placement are recorded, none closing it (section 7 of the
-  record).
-- Clock-pin slew at TT is over 60 ps on 44 pins (76.4 ps worst), all behind
-  seven clock gates whose flops span 44 to 58 um, which the tree stage did
-  not split below 70 um. It now splits them above 40 um (commit
-  `4d48f95`); on the tree stage's estimates the worst fell from 58.1 to
-  48.7 ps, not yet routed.
-- Nine pins exceed the 0.32 ns slew limit at FF by up to 10 ps, all loads
-  of one resistive routed net. The ECO stage now splits such nets (commit
-  `4d48f95`); on a fourth ECO round of run H's layout that left none, on
-  the flow's extraction, but no layout built with it has been through
-  sign-off.
-- Hold is met in every mode by the sign-off (+1.6 ps at worst). Static IR
-  drop is 1.97% at SS and 1.31% at FF, and both clock trees meet 350 ps
-  and 80 ps at SS and FF (fab_clk 337.7 ps and 76.8 ps at SS).
+- Setup: run J's final layout misses by 2.8 ps at SS in func and capture
+  on the flow's extraction (8 endpoints, TNS -9.0 ps), all launched by one
+  register, `gen_port[1].u_ing.head_line[1]_reg`, on a late leaf of
+  fab_clk. The sign-off of its first ECO round read -17.6 ps, equal to the
+  flow's check. A fourth ECO round that moved that register's clock pin to
+  an earlier leaf 7 um away met setup and hold in every mode (+0.1 ps,
+  +5.1 ps) in a side trial; the step is in the ECO stage from the commit
+  that records it, and no layout has been built by `make` with it. Run J's
+  gain came from buffers beside weak drivers of long nets (an OAI21x1
+  drove 112 um) and later capture clocks in each ECO round.
+- Clock-pin slew at TT is over 60 ps on 2 of 19,252 pins (64.6 ps worst)
+  in the sign-off of run J's first ECO round; the split of clock gates
+  above 40 um took the other 42 of run H.
+- Slew at FF passes in that sign-off, and hold is met in every mode and
+  corner (+3.7 ps). Static IR drop is 1.97% at SS and 1.31% at FF, and
+  both clock trees meet 350 ps and 80 ps at SS and FF, fab_clk's skew with
+  1.8 ps to spare (78.2 ps), since the later allowance registers set its
+  latest arrival.
 - `make signoff` from an empty build folder took 6 h 2 min to the final
-  GDS on this machine and 2 h 42 min more of sign-off, more than one
+  GDS (run H) and the sign-off 1 h 53 min to 2 h 42 min more; run J's ECO
+  stage alone took 2 h 27 min. The whole chain is still more than one
   working session.
-- Run I (`runs/2026-12-27-port-skew.rst`) rebuilt run H's layout from
-  the tree stage with the clock-gate split, the ECO's net split and later
-  clocks for the registers that capture input ports (commit `e8f8468`).
-  The port paths left the worst endpoints, but the final layout read
-  -89.2 ps of setup on the flow's extraction, on two long nets with weak
-  drivers from port 1's head registers to bank 5, which the ECO did not
-  buffer, and fab_clk's skew 78.1 ps. No sign-off has run on it, and the
-  figures above stay those of run H. The ECO stage now also gives later
-  clocks to registers that still miss setup (commit `4729448`); on run
-  I's first ECO round that read -62.0 ps once routed, against -89.5 ps
-  for the stage's own second round. No layout has been built with it.
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
 at 1, since the timer passes no rising edge through a gate held open that
