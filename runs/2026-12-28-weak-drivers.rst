@@ -342,7 +342,12 @@ rounds will not be those of run J, since the step may act in each of them.
   trial of a fourth round; a ``make`` with the step from the tree stage
   or the route on has not run, and its rounds may differ from run J's.
 - Clock-pin slew at TT: 2 pins over 60 ps (64.6 ps) in the sign-off of
-  the first ECO round.
+  the first ECO round. The worst, ``u_ahb.u_regs.gen_window[63].base_low[18]_reg``,
+  hangs on ``gen_window[63].u_gate_base_low.u_icg`` (ICGx5), which the
+  tree stage split once: its half still drives 13 flops over 51.7 by
+  25.4 um (read from the database of the first ECO round), over the 40 um
+  that the split aims at. A split that repeats until every part spans
+  40 um or less is not yet written; it changes the tree stage.
 - fab_clk's skew is 78.2 ps at SS on run J's final layout, 1.8 ps under
   its limit, set by the later allowance registers of the tree stage.
 - Each ECO round's route stopped on DRT-1231 up to three times (round 1);
