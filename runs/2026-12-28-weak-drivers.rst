@@ -350,6 +350,11 @@ rounds will not be those of run J, since the step may act in each of them.
   40 um or less is not yet written; it changes the tree stage.
 - fab_clk's skew is 78.2 ps at SS on run J's final layout, 1.8 ps under
   its limit, set by the later allowance registers of the tree stage.
+- The earlier launch clock checks the moved register's own gain and
+  bounds, not the other registers of the leaf that it joins, which take
+  one more load each time; in the side trial that leaf (24 sinks, its
+  driver at 298.4 ps) took one register. In a round with many failing
+  registers it may move many, and the later repairs then see the result.
 - Each ECO round's route stopped on DRT-1231 up to three times (round 1);
   the stage allows five attempts.
 - Time: the ECO stage took 2 h 27 min, and a sign-off run 1 h 53 min on
