@@ -325,7 +325,20 @@ the stage) on a copy of run J's third round, the state that the stage kept.
   alone (0 violations, 1,102 s). Once extracted, every mode met setup and
   hold: +0.1 ps at SS, +5.1 ps at FF. The final stage's script and the
   GDS commands ran on it by hand (setup +0.1 ps, TNS 0, hold +5.1 ps, no
-  router violation, every net routed).
+  router violation, every net routed), and the sign-off command's slack
+  and electrical checks ran on that final layout with a copied
+  configuration (``--only slack,electrical -j 6``, 1,845 s, 5.0 GB):
+
+  .. code-block:: text
+
+     PASS  electrical   19 of 19 items passed, 1842 s
+     PASS  slack        66 of 66 items passed, 1844 s
+     figures: period_ns=1 setup_slack_ns=6.9e-05 hold_slack_ns=0.005067
+     SIGNOFF PARTIAL side_e4b (not signed off): 2 passed; not run: ...
+
+  Setup met at +0.07 ps and hold at +5.1 ps in every mode and corner. The
+  own CLOCKS check read the trees as on run J's final layout (fab_clk
+  342.1 ps, 78.2 ps of skew at SS). No other check ran on this layout.
 
 The step is in the ECO stage from the commit that adds this record, after
 the later capture clocks in the first mode's repair session of each round.
@@ -339,8 +352,9 @@ rounds will not be those of run J, since the step may act in each of them.
 
 - Setup: run J's final layout misses by 2.8 ps on the flow's extraction
   and has had no sign-off. The earlier launch clock closed it in a side
-  trial of a fourth round; a ``make`` with the step from the tree stage
-  or the route on has not run, and its rounds may differ from run J's.
+  trial of a fourth round, where the sign-off's slack check passed
+  (+0.07 ps); a ``make`` with the step has not run, and its rounds may
+  differ from run J's.
 - Clock-pin slew at TT: 2 pins over 60 ps (64.6 ps) in the sign-off of
   the first ECO round. The worst, ``u_ahb.u_regs.gen_window[63].base_low[18]_reg``,
   hangs on ``gen_window[63].u_gate_base_low.u_icg`` (ICGx5), which the

@@ -86,6 +86,7 @@ DRC do not apply before routing.
    2026-12-28  weak-drivers (final)    routed      -2.8       -0.01     +5.1 (FF)    --        0      fab 78.3 ps skew
    2026-12-28  weak-drivers (round 4)  routed      -16.0      -0.06     +5.1 (FF)    --        0      stage as committed
    2026-12-28  weak-drivers (launch)   routed      +0.1       0.00      +5.1 (FF)    --        0      1 clock pin moved
+   2026-12-28  weak-drivers (launch)   routed      +0.1       0.00      +5.1 (all)   --        0      sign-off slack only
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -157,7 +158,8 @@ row the sign-off run on its first round (a side run with a copied
 configuration; worst hold over every mode and corner), the final row the
 kept third round (``weak-drivers.png``), and the round-4 and launch rows
 the two side trials of a fourth round on it, without and with the earlier
-launch clock.
+launch clock; the second launch row is the sign-off's slack and
+electrical checks on the latter's final layout.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),

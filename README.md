@@ -36,7 +36,7 @@ replace run H's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -2.8 ps at SS in func and capture, 8 endpoints, TNS -9.0 ps, on the flow's extraction of run J's final layout (no sign-off); -17.6 ps in the sign-off of run J's first ECO round; +0.1 ps in every mode after a fourth ECO round with an earlier launch clock (side trial); run H's sign-off -23.2 ps | `runs/2026-12-28-weak-drivers.rst`, `runs/2026-12-27-release-run.rst` |
+| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -2.8 ps at SS in func and capture, 8 endpoints, TNS -9.0 ps, on the flow's extraction of run J's final layout (no sign-off); -17.6 ps in the sign-off of run J's first ECO round; +0.1 ps in every mode after a fourth ECO round with an earlier launch clock (side trial), where the sign-off's slack check passes (+0.07 ps setup, +5.1 ps hold); run H's sign-off -23.2 ps | `runs/2026-12-28-weak-drivers.rst`, `runs/2026-12-27-release-run.rst` |
 | Hold | 0 at every corner | met in every mode at SS, TT and FF, +3.7 ps at worst (sign-off of run J's first ECO round); +5.1 ps at FF on run J's final layout (flow's extraction) | `runs/2026-12-28-weak-drivers.rst` |
 | Function of the final netlist | equal to the RTL | equal: on run H's final netlist the sign-off's equivalence with the synthesized netlist, its gate-level bench (44 runs) and its comparison with the RTL pass in all their own items (each failed only through run G's pending row, since removed) | `runs/2026-12-27-release-run.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
@@ -114,7 +114,8 @@ Open: everything listed in `signoff/pending`, with the figures of run J
   fab_clk. The sign-off of its first ECO round read -17.6 ps, equal to the
   flow's check. A fourth ECO round that moved that register's clock pin to
   an earlier leaf 7 um away met setup and hold in every mode (+0.1 ps,
-  +5.1 ps) in a side trial; the step is in the ECO stage from the commit
+  +5.1 ps) in a side trial, and the sign-off's slack check passed on that
+  layout (+0.07 ps); the step is in the ECO stage from the commit
   that records it, and no layout has been built by `make` with it. Run J's
   gain came from buffers beside weak drivers of long nets (an OAI21x1
   drove 112 um) and later capture clocks in each ECO round.
