@@ -96,11 +96,15 @@ module msf_occ (
     .gated_clk   (fast_gated)
   );
 
+  // scan_en also closes the scan leg at once, so no scan_clk edge reaches
+  // the domain in capture while the select flops hand over. The test
+  // procedure moves scan_en only while scan_clk is low, which keeps the
+  // closing and the reopening free of glitches.
   msf_clock_mux u_mux (
     .clk_a    (fast_gated),
     .select_a (fast_select | functional),
     .clk_b    (scan_clk),
-    .select_b (scan_select & test_mode),
+    .select_b (scan_select & test_mode & scan_en),
     .clk_out  (clk_out)
   );
 

@@ -27,6 +27,7 @@ module pulse_monitor #(
   integer fast_pulses;
   integer scan_pulses;
   integer scan_in_capture;
+  integer capture_edges;
   integer bad_pulses;
   integer min_high;
   integer min_low;
@@ -39,6 +40,7 @@ module pulse_monitor #(
       fast_pulses      = 0;
       scan_pulses      = 0;
       scan_in_capture  = 0;
+      capture_edges    = 0;
       window_start     = $time;
       bad_pulses       = 0;
       min_high         = 1000000;
@@ -50,7 +52,7 @@ module pulse_monitor #(
     end
   endtask
 
-  // Scan pulses after this time count as shift pulses
+  // Capture ends, shift pulses count from here
   task mark_shift;
     input time after;
     begin
@@ -71,6 +73,10 @@ module pulse_monitor #(
       min_low = width;
     last_rise = $time;
     rises     = rises + 1;
+
+    // An edge at the instant scan_en falls still belongs to shift
+    if ($time > window_start && $time < scan_after)
+      capture_edges = capture_edges + 1;
   end
 
   always @(negedge clk) begin
@@ -91,6 +97,8 @@ module pulse_monitor #(
     end else begin
       bad_pulses = bad_pulses + 1;
     end
+    if ($time > window_start && $time < scan_after)
+      capture_edges = capture_edges + 1;
     last_fall = $time;
   end
 
@@ -109,6 +117,7 @@ module occ_tb;
   localparam TOLERANCE   = 40;
   localparam MARGIN      = 5;
   localparam CLU_OFFSET  = 370;
+  localparam SCAN_GUARD  = FAST_HIGH;
   localparam POINTS      = 4;
 
   reg  fab_clk;
@@ -197,6 +206,7 @@ module occ_tb;
   // 2 clu_clk controller output, 3 a clu_clk flop's clock pin
   integer fast_pulses      [0:POINTS-1];
   integer scan_in_capture  [0:POINTS-1];
+  integer capture_edges    [0:POINTS-1];
   integer bad_pulses       [0:POINTS-1];
   integer min_high         [0:POINTS-1];
   integer min_low          [0:POINTS-1];
@@ -230,6 +240,8 @@ module occ_tb;
       scan_pulses[2] = clu_out_monitor.scan_pulses;      scan_pulses[3] = clu_leaf_monitor.scan_pulses;
       scan_in_capture[0] = fab_out_monitor.scan_in_capture;  scan_in_capture[1] = fab_leaf_monitor.scan_in_capture;
       scan_in_capture[2] = clu_out_monitor.scan_in_capture;  scan_in_capture[3] = clu_leaf_monitor.scan_in_capture;
+      capture_edges[0] = fab_out_monitor.capture_edges;  capture_edges[1] = fab_leaf_monitor.capture_edges;
+      capture_edges[2] = clu_out_monitor.capture_edges;  capture_edges[3] = clu_leaf_monitor.capture_edges;
       bad_pulses[0]  = fab_out_monitor.bad_pulses;       bad_pulses[1]  = fab_leaf_monitor.bad_pulses;
       bad_pulses[2]  = clu_out_monitor.bad_pulses;       bad_pulses[3]  = clu_leaf_monitor.bad_pulses;
       min_high[0]    = fab_out_monitor.min_high;         min_high[1]    = fab_leaf_monitor.min_high;
@@ -268,6 +280,8 @@ module occ_tb;
   integer row_low    [0:4*POINTS-1];
   integer row_scan_min [0:4*POINTS-1];
   integer row_scan_max [0:4*POINTS-1];
+  integer row_edge_min [0:4*POINTS-1];
+  integer row_edge_max [0:4*POINTS-1];
 
   integer failures;
   integer shown;
@@ -320,6 +334,7 @@ module occ_tb;
         expected     = selected ? pulses : 0;
         shift_pulses = scan_pulses[point] - shift_before[point];
         ok = (fast_pulses[point] == expected) && (bad_pulses[point] == 0) &&
+             (scan_in_capture[point] == 0) && (capture_edges[point] == 2 * expected) &&
              (min_low[point] >= func_low[point] - MARGIN) && (min_high[point] >= func_high[point] - MARGIN) &&
              (shift_pulses >= 3) &&
              (fast_pulses[point] < 2 ||
@@ -340,6 +355,10 @@ module occ_tb;
           row_scan_min[row] = scan_in_capture[point];
         if (scan_in_capture[point] > row_scan_max[row])
           row_scan_max[row] = scan_in_capture[point];
+        if (capture_edges[point] < row_edge_min[row])
+          row_edge_min[row] = capture_edges[point];
+        if (capture_edges[point] > row_edge_max[row])
+          row_edge_max[row] = capture_edges[point];
         if (selected && fast_pulses[point] > 0 && first_fast_rise[point] - scan_en_fall > capture_delay)
           capture_delay = first_fast_rise[point] - scan_en_fall;
         if (first_scan_rise[point] > scan_en_rise && first_scan_rise[point] - scan_en_rise > shift_delay)
@@ -349,9 +368,10 @@ module occ_tb;
           failures = failures + 1;
           if (shown < 20) begin
             shown = shown + 1;
-            $display("miss: %0s, scan_en edge %0d ps after scan_clk and %0d ps after fab_clk, %0d-pulse, %0s: %0d fast, %0d bad, shortest high %0d ps, low %0d ps, %0d shift pulses after",
+            $display("miss: %0s, scan_en edge %0d ps after scan_clk and %0d ps after fab_clk, %0d-pulse, %0s: %0d fast, %0d bad, %0d scan pulses and %0d edges in capture, shortest high %0d ps, low %0d ps, %0d shift pulses after",
                      point_name(point), scan_offset, fast_offset, pulses, selected ? "selected" : "stopped",
-                     fast_pulses[point], bad_pulses[point], min_high[point], min_low[point], shift_pulses);
+                     fast_pulses[point], bad_pulses[point], scan_in_capture[point], capture_edges[point],
+                     min_high[point], min_low[point], shift_pulses);
           end
         end
       end
@@ -400,6 +420,8 @@ module occ_tb;
       row_low[row]      = SCAN_PERIOD;
       row_scan_min[row] = 99;
       row_scan_max[row] = 0;
+      row_edge_min[row] = 99;
+      row_edge_max[row] = 0;
     end
 
     // Functional mode: each output is its fast clock. Any 50 periods hold
@@ -452,7 +474,11 @@ module occ_tb;
     test_mode = 1'b1;
     repeat (6) @(posedge scan_clk);
 
-    for (scan_offset = 0; scan_offset < SCAN_PERIOD; scan_offset = scan_offset + scan_step)
+    // scan_en moves only while scan_clk is low. Its edge keeps half a fast
+    // period clear of both scan_clk edges to cover the delay cells on the
+    // cluster controller's scan leg and the skew between scan_en and
+    // scan_clk in the netlist.
+    for (scan_offset = SCAN_HIGH + SCAN_GUARD; scan_offset <= SCAN_PERIOD - SCAN_GUARD; scan_offset = scan_offset + scan_step)
       for (fast_offset = 0; fast_offset < FAST_PERIOD; fast_offset = fast_offset + fast_step)
         for (pulses = 1; pulses <= 2; pulses = pulses + 1)
           for (clu_selected = 0; clu_selected <= 1; clu_selected = clu_selected + 1)
@@ -469,16 +495,16 @@ module occ_tb;
     $display("");
     $display("%0s, capture:", label);
     $display("");
-    $display("Point     Capture  Domain    Runs  Misses  Pulses  Shortest high (ps)  Shortest low (ps)  Scan pulses in capture");
+    $display("Point     Capture  Domain    Runs  Misses  Pulses  Shortest high (ps)  Shortest low (ps)  Scan pulses in capture  Edges in capture");
     for (row = 0; row < 4 * POINTS; row = row + 1)
       if ((row / 4) % 2 == 0 || points_shown > 0)
-        $display("%-9s %0d-pulse  %-8s  %4d  %6d  %2d..%-2d  %18d  %17d  %13d..%-2d",
+        $display("%-9s %0d-pulse  %-8s  %4d  %6d  %2d..%-2d  %18d  %17d  %18d..%-2d  %12d..%-2d",
                  point_name(row / 4), row % 4 >= 2 ? 2 : 1, row % 2 ? "selected" : "stopped",
                  row_runs[row], row_misses[row], row_min[row], row_max[row], row_high[row], row_low[row],
-                 row_scan_min[row], row_scan_max[row]);
+                 row_scan_min[row], row_scan_max[row], row_edge_min[row], row_edge_max[row]);
     $display("");
-    $display("%0d scenarios: scan_en edge every %0d ps of the scan_clk period and every %0d ps of the fast period, 1 and 2 pulses, either domain",
-             scenarios, scan_step, fast_step);
+    $display("%0d scenarios: scan_en edge every %0d ps from %0d to %0d ps after the scan_clk rise and every %0d ps of the fast period, 1 and 2 pulses, either domain",
+             scenarios, scan_step, SCAN_HIGH + SCAN_GUARD, SCAN_PERIOD - SCAN_GUARD, fast_step);
     $display("longest wait from scan_en fall to the first capture pulse: %0d ps", capture_delay);
     $display("longest wait from scan_en rise to the first full shift pulse: %0d ps", shift_delay);
     if (failures == 0)

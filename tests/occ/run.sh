@@ -7,6 +7,7 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${BUILD_DIR:-$root/build/occ}
+rtl=${OCC_RTL:-$root/rtl}
 odb=${OCC_ODB:-${CHECK_ODB:-$root/build/flow/final.odb}}
 threads=${CHECK_THREADS:-2}
 scan_step=${OCC_SCAN_STEP:-50}
@@ -58,8 +59,8 @@ run_bench() {
 # balance with room to spare.
 for delay in 0 250 500; do
   run_bench RTL$delay -DCLU_SCAN_DELAY=$delay "$here/occ_tb.v" "$here/occ_pair.v" "$here/occ_cells.v" \
-    "$root/rtl/msf_occ.v" "$root/rtl/msf_sync.v" \
-    "$root/rtl/msf_clock_gate.v" "$root/rtl/msf_clock_mux.v"
+    "$rtl/msf_occ.v" "$rtl/msf_sync.v" \
+    "$rtl/msf_clock_gate.v" "$rtl/msf_clock_mux.v"
 done
 
 # ============================================================================
