@@ -106,7 +106,7 @@ reason = "capture settings from the test controller, set during shift and held t
 scheme = "reset"
 from   = ["fab_rst_n", "clu_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+reason = "each reset clears only the first flop of a two-flop synchronizer in its own domain, so the domain enters and leaves reset on its own clock edges"
 
 # In test mode the reset synchronizers are bypassed by the raw reset ports,
 # which the tester holds steady around every capture.
