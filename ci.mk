@@ -5,12 +5,12 @@
 SIGNOFF_CONFIG := signoff/dryas_msf.toml
 CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-early ci-targets ci-occ model
+.PHONY: ci ci-function ci-early ci-targets ci-occ ci-reset ci-doorbell model
 
 # The run ends with a count line, so a landing that ran nothing shows it
 ci:
 	@status=0; passed=0; failed=0; \
-	for step in ci-function ci-place ci-early ci-targets ci-occ; do \
+	for step in ci-function ci-place ci-early ci-targets ci-occ ci-reset ci-doorbell; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); status=1; echo "=== $$step FAILED"; fi; \
@@ -31,6 +31,13 @@ ci-targets:
 # No layout exists in CI, so the clock controller bench runs on the RTL only
 ci-occ:
 	OCC_NETLIST=0 bash tests/occ/run.sh
+
+# No asynchronously asserted reset may reach a flop that keeps its value
+ci-reset:
+	RESET_DIR=build/reset bash tests/reset/check.sh
+
+ci-doorbell:
+	BUILD_DIR=build/doorbell bash tests/doorbell/run.sh
 
 model:
 	$(MAKE) -C model/murphi all

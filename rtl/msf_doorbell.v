@@ -43,7 +43,7 @@ module msf_doorbell (
   // Lane k visits mailbox {k, visit_phase}, so every mailbox is visited once
   // in 16 cycles. The visit is the mailbox's timer tick and the only time it
   // can load the doorbell. The lane with priority turns every 16 cycles, so
-  // a due mailbox is served within four rounds.
+  // while db_ready is high a due mailbox is served within four rounds.
   reg  [1:0] priority_lane;
 
   always @(posedge clk) begin
@@ -64,31 +64,13 @@ module msf_doorbell (
   // Count updates
   // --------------------------------------------------------------------------
 
-  // The counts have one write port. A handshake takes it at once, and a line
-  // arriving in that cycle is written one cycle later. Doorbells are loaded
-  // only while db_valid is low, so handshakes are at least two cycles apart
-  // and a held arrival never meets a second handshake.
+  // A doorbell is loaded in any cycle that leaves the register free,
+  // including the cycle of a handshake.
   wire       handshake = db_valid & db_ready;
-  wire       load      = ~db_valid;
+  wire       load      = ~db_valid | db_ready;
 
-  reg        arrival_held;
-  reg  [5:0] held_mailbox;
-
-  wire       arrival         = line_done | arrival_held;
-  wire [5:0] arrival_mailbox = arrival_held ? held_mailbox : line_done_mailbox;
-  wire       arrival_write   = arrival & ~handshake;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      arrival_held <= 1'b0;
-    else
-      arrival_held <= line_done & handshake;
-  end
-
-  always @(posedge clk) begin
-    if (line_done)
-      held_mailbox <= line_done_mailbox;
-  end
+  wire       arrival         = line_done;
+  wire [5:0] arrival_mailbox = line_done_mailbox;
 
   assign flight_valid   = arrival;
   assign flight_mailbox = arrival_mailbox;
@@ -111,29 +93,25 @@ module msf_doorbell (
   // Lines written to the doorbell's mailbox after it was loaded are what
   // remains of its count at the handshake.
   reg  [7:0]  since_load;
-  wire [1:0]  pick_lane;
-  wire [5:0]  pick_mailbox = {pick_lane, visit_phase};
+  wire [5:0]  pick_mailbox;
+  wire        arrival_reported = arrival & (arrival_mailbox == db_mailbox);
 
   always @(posedge clk) begin
     if (load)
-      since_load <= {7'd0, arrival_write & (arrival_mailbox == pick_mailbox)};
-    else if (arrival_write && arrival_mailbox == db_mailbox)
+      since_load <= {7'd0, arrival & (arrival_mailbox == pick_mailbox)};
+    else if (arrival_reported)
       since_load <= since_load + 8'd1;
   end
 
-  reg  [7:0]  write_value;
+  // Two write values, since a handshake and an arrival for another mailbox
+  // can fall in one cycle.
+  wire [7:0]  report_value  = since_load + {7'd0, arrival_reported};
+  wire [7:0]  arrival_value = count_at_arrival + 8'd1;
 
-  always @* begin
-    if (!rst_n)
-      write_value = 8'd0;
-    else if (handshake)
-      write_value = since_load;
-    else
-      write_value = count_at_arrival + 8'd1;
-  end
-
-  wire        write_full   = (write_value == 8'hff);
-  wire        write_almost = (write_value[7:1] == 7'h7f);
+  wire        report_full    = (report_value == 8'hff);
+  wire        report_almost  = (report_value[7:1] == 7'h7f);
+  wire        arrival_full   = (arrival_value == 8'hff);
+  wire        arrival_almost = (arrival_value[7:1] == 7'h7f);
 
   // --------------------------------------------------------------------------
   // Count storage
@@ -149,9 +127,15 @@ module msf_doorbell (
       assign arrival_decode[m] = (arrival_mailbox == m);
       assign report_decode[m]  = (db_mailbox == m);
 
+      wire [7:0] write_value  = !rst_n           ? 8'd0 :
+                                report_select[m] ? report_value :
+                                                   arrival_value;
+      wire       write_full   = rst_n & (report_select[m] ? report_full : arrival_full);
+      wire       write_almost = rst_n & (report_select[m] ? report_almost : arrival_almost);
+
       msf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (report_select[m] | (arrival_write & arrival_decode[m]) | ~rst_n),
+        .enable      (report_select[m] | (arrival & arrival_decode[m]) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (count_clk)
       );
@@ -247,11 +231,39 @@ module msf_doorbell (
       wire       by_time     = (timeout_seen != 8'd0) & (timer_new >= timeout_seen);
       wire       by_full     = &count_seen;
 
-      assign due[lane]                   = lines_held & (by_count | by_time | by_full);
+      // The mailbox in the doorbell register is not due again before its
+      // handshake has taken the reported lines off its count.
+      wire       held_here   = db_valid & (db_mailbox == {lane[1:0], visit_phase});
+
+      assign due[lane]                   = lines_held & (by_count | by_time | by_full) & ~held_here;
       assign timer_next[8*lane +: 8]     = timer_new;
       assign lane_count[8*lane +: 8]     = count_seen;
       assign lane_threshold[8*lane +: 8] = threshold_seen;
       assign lane_timeout[8*lane +: 8]   = timeout_seen;
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Mailboxes passed over
+  // --------------------------------------------------------------------------
+
+  // A due mailbox whose visit finds the register held by the L3 is marked as
+  // waiting. The waiting mailboxes take turns in round-robin order, and while
+  // one has the turn only it can load the doorbell, at its own visit, so a
+  // slow L3 cannot keep any mailbox out. The turn is registered and lags the
+  // marks by a cycle.
+  reg  [MAILBOXES-1:0] waiting;
+  reg  [5:0]           turn_pointer;
+  reg                  turn_valid;
+  reg  [5:0]           turn_mailbox;
+
+  wire [LANES-1:0]     turn_here;
+  wire [LANES-1:0]     eligible;
+
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_turn
+      assign turn_here[lane] = turn_valid & (turn_mailbox == {lane[1:0], visit_phase});
+      assign eligible[lane]  = due[lane] & (~turn_valid | turn_here[lane]);
     end
   endgenerate
 
@@ -269,14 +281,71 @@ module msf_doorbell (
     chosen_lane = priority_lane;
     for (step = LANES - 1; step >= 0; step = step - 1) begin
       candidate = priority_lane + step[1:0];
-      if (due[candidate]) begin
+      if (eligible[candidate]) begin
         chosen      = 1'b1;
         chosen_lane = candidate;
       end
     end
   end
 
-  assign pick_lane = chosen_lane;
+  assign pick_mailbox = {chosen_lane, visit_phase};
+
+  wire loaded = load & chosen;
+
+  // --------------------------------------------------------------------------
+  // Waiting marks and turn
+  // --------------------------------------------------------------------------
+
+  // A visit refreshes the mark, so a mailbox that is no longer due drops out.
+  // Losing the pick to another lane of the same visit leaves the mark as it
+  // was, because the lane priority already bounds that wait.
+  reg [MAILBOXES-1:0] waiting_next;
+
+  always @* begin : mark_update
+    integer index;
+    waiting_next = waiting;
+    for (index = 0; index < LANES; index = index + 1) begin
+      if (!due[index] || (loaded && chosen_lane == index[1:0]))
+        waiting_next[{index[1:0], visit_phase}] = 1'b0;
+      else if (!load || (turn_valid && !turn_here[index]))
+        waiting_next[{index[1:0], visit_phase}] = 1'b1;
+    end
+  end
+
+  // First waiting mailbox at or after the pointer
+  reg       turn_found;
+  reg [5:0] turn_next;
+
+  always @* begin : turn_search
+    integer offset;
+    reg [5:0] candidate;
+    turn_found = 1'b0;
+    turn_next  = 6'd0;
+    for (offset = MAILBOXES - 1; offset >= 0; offset = offset - 1) begin
+      candidate = turn_pointer + offset[5:0];
+      if (waiting[candidate]) begin
+        turn_found = 1'b1;
+        turn_next  = candidate;
+      end
+    end
+  end
+
+  wire turn_served = loaded & turn_valid & (pick_mailbox == turn_mailbox);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      waiting      <= {MAILBOXES{1'b0}};
+      turn_pointer <= 6'd0;
+      turn_valid   <= 1'b0;
+      turn_mailbox <= 6'd0;
+    end else begin
+      waiting      <= waiting_next;
+      turn_valid   <= turn_found & ~turn_served;
+      turn_mailbox <= turn_next;
+      if (turn_served)
+        turn_pointer <= turn_mailbox + 6'd1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Doorbell register
@@ -293,8 +362,6 @@ module msf_doorbell (
         db_mailbox <= pick_mailbox;
         db_lines   <= lane_count[8*chosen_lane +: 8];
       end
-    end else if (db_ready) begin
-      db_valid <= 1'b0;
     end
   end
 

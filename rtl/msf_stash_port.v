@@ -63,7 +63,7 @@ module msf_stash_port (
 
   wire [5:0] head_mailbox = line_entry[39:34];
 
-  // A finished line reaches the doorbell count one or two cycles after its
+  // A finished line reaches the doorbell count one cycle after its
   // last beat, so a line of the head's mailbox still in flight to the count
   // is added here before the test at 255.
   wire head_full   = mailbox_full[head_mailbox];

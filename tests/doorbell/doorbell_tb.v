@@ -1,0 +1,492 @@
+// ============================================================================
+// doorbell_tb.v : doorbell unit bench with mailbox count model
+// ============================================================================
+
+`timescale 1ps/1ps
+
+module doorbell_tb;
+
+  localparam PERIOD    = 1000;
+  localparam MAILBOXES = 64;
+  localparam BOUND     = 64;
+  localparam MAX_COUNT = 255;
+  localparam SHOWN     = 20;
+
+  reg             clk               = 1'b0;
+  reg             rst_n             = 1'b0;
+  reg             line_done         = 1'b0;
+  reg  [5:0]      line_done_mailbox = 6'd0;
+  reg             db_ready          = 1'b0;
+  reg  [64*8-1:0] threshold;
+  reg  [64*8-1:0] timeout;
+
+  wire            db_valid;
+  wire [5:0]      db_mailbox;
+  wire [7:0]      db_lines;
+  wire [63:0]     mailbox_full;
+  wire [63:0]     mailbox_almost_full;
+  wire            flight_valid;
+  wire [5:0]      flight_mailbox;
+  wire [3:0]      visit_phase;
+  wire [4*8-1:0]  lane_count;
+  wire [4*8-1:0]  lane_threshold;
+  wire [4*8-1:0]  lane_timeout;
+
+  always #(PERIOD/2) clk = ~clk;
+
+  msf_doorbell dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (1'b0),
+    .line_done           (line_done),
+    .line_done_mailbox   (line_done_mailbox),
+    .db_valid            (db_valid),
+    .db_mailbox          (db_mailbox),
+    .db_lines            (db_lines),
+    .db_ready            (db_ready),
+    .threshold           (threshold),
+    .timeout             (timeout),
+    .mailbox_full        (mailbox_full),
+    .mailbox_almost_full (mailbox_almost_full),
+    .flight_valid        (flight_valid),
+    .flight_mailbox      (flight_mailbox),
+    .visit_phase         (visit_phase),
+    .lane_count          (lane_count),
+    .lane_threshold      (lane_threshold),
+    .lane_timeout        (lane_timeout)
+  );
+
+  // ==========================================================================
+  // Mailbox model
+  // ==========================================================================
+
+  integer count         [0:MAILBOXES-1];
+  integer waiting_since [0:MAILBOXES-1];
+  integer waiting_loads [0:MAILBOXES-1];
+
+  integer cycle;
+  integer loads;
+  integer errors;
+  reg     checking;
+  reg     ready_always;
+
+  integer worst_cycles;
+  integer worst_cycles_mailbox;
+  integer worst_cycles_at;
+  integer worst_doorbells;
+  integer worst_doorbells_mailbox;
+  integer worst_doorbells_at;
+
+  reg     load_seen;
+  integer load_mailbox;
+  integer load_wait_cycles;
+  integer load_wait_doorbells;
+
+  reg       held_valid;
+  reg       held_ready;
+  reg [5:0] held_mailbox;
+  reg [7:0] held_lines;
+  reg       held_line;
+  reg [5:0] held_line_mailbox;
+
+  task automatic fault(input string text, input integer mailbox);
+    begin
+      if (errors < SHOWN)
+        $display("error  cycle %0d mailbox %0d: %0s", cycle, mailbox, text);
+      errors = errors + 1;
+    end
+  endtask
+
+  function automatic pending(input integer m);
+    integer level;
+    begin
+      level   = threshold[m*8 +: 8];
+      pending = count[m] != 0 && ((level != 0 && count[m] >= level) || count[m] >= MAX_COUNT);
+    end
+  endfunction
+
+  task automatic clear_model;
+    integer m;
+    begin
+      for (m = 0; m < MAILBOXES; m = m + 1) begin
+        count[m]         = 0;
+        waiting_since[m] = -1;
+        waiting_loads[m] = 0;
+      end
+      cycle                   = 0;
+      loads                   = 0;
+      errors                  = 0;
+      worst_cycles            = 0;
+      worst_cycles_mailbox    = -1;
+      worst_cycles_at         = -1;
+      worst_doorbells         = 0;
+      worst_doorbells_mailbox = -1;
+      worst_doorbells_at      = -1;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One clock edge
+  // --------------------------------------------------------------------------
+
+  // Inputs change at the falling edge, so the values held here are exactly
+  // what the rising edge samples.
+  task automatic step;
+    integer m;
+    integer wait_cycles;
+    integer wait_doorbells;
+    reg     handshake;
+    reg     load;
+    begin
+      held_valid        = db_valid;
+      held_ready        = db_ready;
+      held_mailbox      = db_mailbox;
+      held_lines        = db_lines;
+      held_line         = line_done;
+      held_line_mailbox = line_done_mailbox;
+      load_seen         = 1'b0;
+
+      @(posedge clk);
+      @(negedge clk);
+      cycle = cycle + 1;
+
+      if (checking) begin
+        if (db_valid !== 1'b0 && db_valid !== 1'b1)
+          fault("db_valid unknown", -1);
+
+        // Hold while waiting
+        if (held_valid === 1'b1 && held_ready === 1'b0 &&
+            (db_valid !== 1'b1 || db_mailbox !== held_mailbox || db_lines !== held_lines))
+          fault($sformatf("doorbell changed while held (mailbox %0d lines %0d became valid %b mailbox %0d lines %0d)",
+                          held_mailbox, held_lines, db_valid, db_mailbox, db_lines), held_mailbox);
+
+        // Handshake
+        handshake = held_valid === 1'b1 && held_ready === 1'b1;
+        if (handshake) begin
+          m = held_mailbox;
+          if (held_lines < 1 || held_lines > count[m])
+            fault($sformatf("accepted doorbell reports %0d lines, count %0d", held_lines, count[m]), m);
+          else
+            count[m] = count[m] - held_lines;
+        end
+
+        // Load
+        load = db_valid === 1'b1 && (held_valid !== 1'b1 || handshake);
+        if (load) begin
+          m     = db_mailbox;
+          loads = loads + 1;
+          if (count[m] == 0)
+            fault("doorbell for an empty mailbox", m);
+          else if (db_lines != count[m])
+            fault($sformatf("doorbell loaded with %0d lines, count %0d", db_lines, count[m]), m);
+
+          wait_cycles    = 0;
+          wait_doorbells = 0;
+          if (waiting_since[m] >= 0) begin
+            wait_cycles    = cycle - waiting_since[m];
+            wait_doorbells = loads - waiting_loads[m];
+            waiting_since[m] = -1;
+          end
+          if (wait_cycles > worst_cycles) begin
+            worst_cycles         = wait_cycles;
+            worst_cycles_mailbox = m;
+            worst_cycles_at      = cycle;
+          end
+          if (wait_doorbells > worst_doorbells) begin
+            worst_doorbells         = wait_doorbells;
+            worst_doorbells_mailbox = m;
+            worst_doorbells_at      = cycle;
+          end
+          if (wait_doorbells > BOUND)
+            fault($sformatf("loaded %0d doorbells after becoming pending", wait_doorbells), m);
+          if (ready_always && wait_cycles > BOUND)
+            fault($sformatf("loaded %0d cycles after becoming pending", wait_cycles), m);
+
+          load_seen           = 1'b1;
+          load_mailbox        = m;
+          load_wait_cycles    = wait_cycles;
+          load_wait_doorbells = wait_doorbells;
+        end
+
+        // Line counted
+        if (held_line === 1'b1) begin
+          m        = held_line_mailbox;
+          count[m] = count[m] + 1;
+          if (count[m] > MAX_COUNT)
+            fault("count above 255", m);
+        end
+
+        // A mailbox with its doorbell out waits again from the handshake
+        for (m = 0; m < MAILBOXES; m = m + 1)
+          if (waiting_since[m] < 0 && pending(m) && !(db_valid === 1'b1 && db_mailbox == m)) begin
+            waiting_since[m] = cycle;
+            waiting_loads[m] = loads;
+          end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stimulus helpers
+  // --------------------------------------------------------------------------
+
+  task automatic send_line(input integer mailbox);
+    begin
+      if (count[mailbox] < MAX_COUNT) begin
+        line_done         = 1'b1;
+        line_done_mailbox = mailbox;
+      end
+    end
+  endtask
+
+  task automatic quiet;
+    begin
+      line_done         = 1'b0;
+      line_done_mailbox = 6'd0;
+    end
+  endtask
+
+  function automatic drained;
+    integer m;
+    begin
+      drained = db_valid === 1'b0;
+      for (m = 0; m < MAILBOXES; m = m + 1)
+        if (count[m] != 0)
+          drained = 1'b0;
+    end
+  endfunction
+
+  // Waits still open at the end count against the bounds too
+  task automatic close_waits;
+    integer m;
+    begin
+      for (m = 0; m < MAILBOXES; m = m + 1)
+        if (waiting_since[m] >= 0) begin
+          if (loads - waiting_loads[m] > BOUND)
+            fault($sformatf("still waiting after %0d doorbells", loads - waiting_loads[m]), m);
+          if (ready_always && cycle - waiting_since[m] > BOUND)
+            fault($sformatf("still waiting after %0d cycles", cycle - waiting_since[m]), m);
+        end
+    end
+  endtask
+
+  task automatic verdict(input string label, input string figure, input integer value,
+                         input integer bound, input string where);
+    begin
+      $display("%-6s %-34s %6d  bound %3d  %-4s %0s", label, figure, value, bound,
+               value <= bound ? "PASS" : "FAIL", where);
+      if (value > bound)
+        errors = errors + 1;
+    end
+  endtask
+
+  task automatic general_verdicts(input string label);
+    begin
+      verdict(label, "worst wait, doorbells", worst_doorbells, BOUND,
+              $sformatf("(mailbox %0d, cycle %0d)", worst_doorbells_mailbox, worst_doorbells_at));
+      if (ready_always)
+        verdict(label, "worst wait, cycles", worst_cycles, BOUND,
+                $sformatf("(mailbox %0d, cycle %0d)", worst_cycles_mailbox, worst_cycles_at));
+      else
+        $display("%-6s %-34s %6d  %-14s (mailbox %0d, cycle %0d)", label, "worst wait, cycles",
+                 worst_cycles, "not judged", worst_cycles_mailbox, worst_cycles_at);
+    end
+  endtask
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  // Neighbour of a busy mailbox
+  task automatic case_neighbour;
+    integer t;
+    integer wait_five;
+    begin
+      ready_always = 1'b1;
+      db_ready     = 1'b1;
+      wait_five    = -1;
+
+      for (t = 0; t < 2000 && (t < 330 || !drained()); t = t + 1) begin
+        quiet;
+        if (t < 320 && t % 8 == 0)
+          send_line(4);
+        if (t == 60)
+          send_line(5);
+        step;
+        if (load_seen && load_mailbox == 5 && wait_five < 0)
+          wait_five = load_wait_cycles;
+      end
+
+      if (wait_five < 0) begin
+        fault("mailbox 5 never loaded", 5);
+        wait_five = cycle;
+      end
+      verdict("a", "mailbox 5 wait, cycles", wait_five, BOUND, "");
+      if (!drained())
+        fault("lines left unreported", -1);
+      close_waits;
+      general_verdicts("a");
+    end
+  endtask
+
+  // L3 that takes every doorbell a fixed delay after it is loaded
+  task automatic case_slow(input integer delay, input string label);
+    integer t;
+    integer ready_at;
+    integer next_five;
+    integer trials;
+    integer worst_five;
+    integer worst_five_at;
+    integer five_since;
+    integer five_loads;
+    begin
+      ready_always  = 1'b0;
+      ready_at      = -1;
+      next_five     = 201;
+      trials        = 0;
+      worst_five    = 0;
+      worst_five_at = -1;
+      five_since    = -1;
+      five_loads    = 0;
+
+      for (t = 0; t < 40000 && trials < 32; t = t + 1) begin
+        quiet;
+        if (t == next_five) begin
+          send_line(5);
+          five_since = t;
+          five_loads = loads;
+        end else if (t % 2 == 0) begin
+          send_line((t / 2) % 4 * 16);
+        end
+        db_ready = t == ready_at;
+        step;
+
+        // db_ready rises delay cycles after db_valid rises, for one cycle
+        if (load_seen)
+          ready_at = t + delay + 1;
+
+        if (load_seen && load_mailbox == 5) begin
+          if (load_wait_doorbells > worst_five) begin
+            worst_five    = load_wait_doorbells;
+            worst_five_at = cycle;
+          end
+          trials     = trials + 1;
+          next_five  = t + 20 + trials;
+          five_since = -1;
+        end
+        if (five_since >= 0 && loads - five_loads > 4 * BOUND) begin
+          worst_five    = loads - five_loads;
+          worst_five_at = cycle;
+          fault($sformatf("mailbox 5 not loaded after %0d doorbells", worst_five), 5);
+          t = 40000;
+        end
+      end
+
+      if (five_since >= 0 && worst_five <= BOUND) begin
+        worst_five    = BOUND + 1;
+        worst_five_at = cycle;
+        fault($sformatf("mailbox 5 not loaded in %0d cycles", cycle - five_since), 5);
+      end else if (trials < 32) begin
+        fault($sformatf("only %0d trials in the cycle limit", trials), 5);
+      end
+      verdict(label, $sformatf("mailbox 5 wait, doorbells (%0d x)", trials), worst_five, BOUND,
+              $sformatf("(cycle %0d)", worst_five_at));
+      close_waits;
+      general_verdicts(label);
+    end
+  endtask
+
+  // Random lines and random L3 readiness
+  task automatic case_random(input integer percent, input integer seed, input string label);
+    integer t;
+    integer lines;
+    integer gap;
+    integer mailbox;
+    begin
+      ready_always = percent >= 100;
+      lines        = 0;
+      gap          = 0;
+
+      for (t = 0; lines < 2000; t = t + 1) begin
+        quiet;
+        if (gap == 0) begin
+          mailbox = {$random(seed)} % MAILBOXES;
+          send_line(mailbox);
+          lines = lines + 1;
+          gap   = 4 + {$random(seed)} % 4;
+        end
+        gap = gap - 1;
+        db_ready = ({$random(seed)} % 100) < percent;
+        step;
+      end
+
+      quiet;
+      for (t = 0; t < 20000 && !drained(); t = t + 1) begin
+        db_ready = ({$random(seed)} % 100) < percent;
+        step;
+      end
+      if (!drained())
+        fault("lines left unreported", -1);
+      close_waits;
+      $display("%-6s %-34s %6d", label, "doorbells", loads);
+      general_verdicts(label);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  reg [8*8-1:0] name;
+  string        label;
+  integer       delay;
+  integer       percent;
+  integer       seed;
+  integer       m;
+
+  initial begin
+    if (!$value$plusargs("case=%s", name))
+      name = "a";
+    if (!$value$plusargs("delay=%d", delay))
+      delay = 15;
+    if (!$value$plusargs("ready=%d", percent))
+      percent = 100;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    for (m = 0; m < MAILBOXES; m = m + 1) begin
+      threshold[m*8 +: 8] = 8'd1;
+      timeout[m*8 +: 8]   = 8'd0;
+    end
+    clear_model;
+    checking = 1'b0;
+
+    // Reset
+    rst_n = 1'b0;
+    repeat (8) step;
+    rst_n = 1'b1;
+    repeat (4) step;
+    if (db_valid !== 1'b0)
+      fault("db_valid not low after reset", -1);
+    checking = 1'b1;
+
+    if (name == "a") begin
+      label = "a";
+      case_neighbour;
+    end else if (name == "b") begin
+      label = $sformatf("b%0d", delay);
+      case_slow(delay, label);
+    end else if (name == "c") begin
+      label = $sformatf("c%0d", percent);
+      case_random(percent, seed, label);
+    end else begin
+      label = "?";
+      fault($sformatf("unknown case %0s", name), -1);
+    end
+
+    $display("RESULT %0s %0s (%0d errors, %0d cycles)", label, errors == 0 ? "PASS" : "FAIL",
+             errors, cycle);
+    $finish;
+  end
+
+endmodule
