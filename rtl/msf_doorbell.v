@@ -91,21 +91,35 @@ module msf_doorbell (
   end
 
   // Lines written to the doorbell's mailbox after it was loaded are what
-  // remains of its count at the handshake.
+  // remains of its count at the handshake. An arrival in the loading cycle
+  // is kept aside and matched against the new mailbox one cycle later,
+  // since the pick settles late.
   reg  [7:0]  since_load;
-  wire [5:0]  pick_mailbox;
+  reg         load_arrival;
+  reg  [5:0]  load_arrival_mailbox;
+
   wire        arrival_reported = arrival & (arrival_mailbox == db_mailbox);
+  wire        load_arrival_hit = load_arrival & (load_arrival_mailbox == db_mailbox);
+  wire [7:0]  since_load_now   = since_load + {7'd0, load_arrival_hit};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      load_arrival <= 1'b0;
+    else
+      load_arrival <= load & arrival;
+    load_arrival_mailbox <= arrival_mailbox;
+  end
 
   always @(posedge clk) begin
     if (load)
-      since_load <= {7'd0, arrival & (arrival_mailbox == pick_mailbox)};
-    else if (arrival_reported)
-      since_load <= since_load + 8'd1;
+      since_load <= 8'd0;
+    else
+      since_load <= since_load_now + {7'd0, arrival_reported};
   end
 
   // Two write values, since a handshake and an arrival for another mailbox
   // can fall in one cycle.
-  wire [7:0]  report_value  = since_load + {7'd0, arrival_reported};
+  wire [7:0]  report_value  = since_load_now + {7'd0, arrival_reported};
   wire [7:0]  arrival_value = count_at_arrival + 8'd1;
 
   wire        report_full    = (report_value == 8'hff);
@@ -288,7 +302,7 @@ module msf_doorbell (
     end
   end
 
-  assign pick_mailbox = {chosen_lane, visit_phase};
+  wire [5:0] pick_mailbox = {chosen_lane, visit_phase};
 
   wire loaded = load & chosen;
 
@@ -298,50 +312,101 @@ module msf_doorbell (
 
   // A visit refreshes the mark, so a mailbox that is no longer due drops out.
   // Losing the pick to another lane of the same visit leaves the mark as it
-  // was, because the lane priority already bounds that wait.
+  // was, because the lane priority already bounds that wait. The update is
+  // registered and applied one cycle later, off the pick's path.
+  reg  [LANES-1:0] mark_set;
+  reg  [LANES-1:0] mark_clear;
+  reg  [3:0]       mark_phase;
+
+  always @(posedge clk) begin : mark_register
+    integer index;
+    mark_phase <= visit_phase;
+    for (index = 0; index < LANES; index = index + 1) begin
+      mark_clear[index] <= rst_n & (~due[index] | (loaded & (chosen_lane == index[1:0])));
+      mark_set[index]   <= rst_n & due[index] & ~(loaded & (chosen_lane == index[1:0])) &
+                           (~load | (turn_valid & ~turn_here[index]));
+    end
+  end
+
   reg [MAILBOXES-1:0] waiting_next;
 
   always @* begin : mark_update
     integer index;
     waiting_next = waiting;
     for (index = 0; index < LANES; index = index + 1) begin
-      if (!due[index] || (loaded && chosen_lane == index[1:0]))
-        waiting_next[{index[1:0], visit_phase}] = 1'b0;
-      else if (!load || (turn_valid && !turn_here[index]))
-        waiting_next[{index[1:0], visit_phase}] = 1'b1;
+      if (mark_clear[index])
+        waiting_next[{index[1:0], mark_phase}] = 1'b0;
+      else if (mark_set[index])
+        waiting_next[{index[1:0], mark_phase}] = 1'b1;
     end
   end
 
-  // First waiting mailbox at or after the pointer
+  // The search for the first waiting mailbox at or after the pointer takes
+  // two cycles, by groups of eight and then across the groups. The turn is
+  // held off for three cycles after it is served, until the search has seen
+  // the cleared mark and the new pointer.
+  localparam GROUPS = 8;
+
+  reg  [GROUPS-1:0]   group_any;
+  reg  [GROUPS-1:0]   group_any_ahead;
+  reg  [3*GROUPS-1:0] group_first;
+  reg  [3*GROUPS-1:0] group_first_ahead;
+  reg  [2:0]          served_recently;
+
+  always @(posedge clk) begin : group_search
+    integer group;
+    integer bit_index;
+    reg [7:0] marks;
+    reg [7:0] ahead;
+    for (group = 0; group < GROUPS; group = group + 1) begin
+      marks = waiting[8*group +: 8];
+      for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+        ahead[bit_index] = marks[bit_index] &
+                           ((group[2:0] > turn_pointer[5:3]) ||
+                            (group[2:0] == turn_pointer[5:3] && bit_index[2:0] >= turn_pointer[2:0]));
+      group_any[group]       <= |marks;
+      group_any_ahead[group] <= |ahead;
+      group_first[3*group +: 3]       <= 3'd0;
+      group_first_ahead[3*group +: 3] <= 3'd0;
+      for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
+        if (marks[bit_index])
+          group_first[3*group +: 3] <= bit_index[2:0];
+        if (ahead[bit_index])
+          group_first_ahead[3*group +: 3] <= bit_index[2:0];
+      end
+    end
+  end
+
   reg       turn_found;
   reg [5:0] turn_next;
 
   always @* begin : turn_search
-    integer offset;
-    reg [5:0] candidate;
-    turn_found = 1'b0;
+    integer group;
+    turn_found = |group_any;
     turn_next  = 6'd0;
-    for (offset = MAILBOXES - 1; offset >= 0; offset = offset - 1) begin
-      candidate = turn_pointer + offset[5:0];
-      if (waiting[candidate]) begin
-        turn_found = 1'b1;
-        turn_next  = candidate;
-      end
-    end
+    for (group = GROUPS - 1; group >= 0; group = group - 1)
+      if (group_any[group])
+        turn_next = {group[2:0], group_first[3*group +: 3]};
+    if (|group_any_ahead)
+      for (group = GROUPS - 1; group >= 0; group = group - 1)
+        if (group_any_ahead[group])
+          turn_next = {group[2:0], group_first_ahead[3*group +: 3]};
   end
 
   wire turn_served = loaded & turn_valid & (pick_mailbox == turn_mailbox);
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      waiting      <= {MAILBOXES{1'b0}};
-      turn_pointer <= 6'd0;
-      turn_valid   <= 1'b0;
-      turn_mailbox <= 6'd0;
+      waiting         <= {MAILBOXES{1'b0}};
+      turn_pointer    <= 6'd0;
+      turn_valid      <= 1'b0;
+      turn_mailbox    <= 6'd0;
+      served_recently <= 3'd0;
     end else begin
-      waiting      <= waiting_next;
-      turn_valid   <= turn_found & ~turn_served;
-      turn_mailbox <= turn_next;
+      waiting         <= waiting_next;
+      turn_valid      <= turn_found & ~turn_served & ~(|served_recently);
+      turn_mailbox    <= turn_next;
+      served_recently <= {served_recently[1:0], turn_served};
       if (turn_served)
         turn_pointer <= turn_mailbox + 6'd1;
     end
