@@ -126,8 +126,10 @@ is judged from the models, which include it.
 5. Resets
 =========
 
-Each fast domain has one active-low reset, asserted asynchronously and
-released through a two-flop synchronizer in its own domain. The table gives
+Each fast domain has one active-low reset. It may be asserted at any time,
+and a two-flop synchronizer in its own domain takes both edges into the
+domain, which enters reset at the first clock edge after the assertion and
+leaves it at the second edge after the release. The table gives
 the minimum length, which covers the flush of the crossing FIFOs by their
 handshake (about 26 cycles, Dryas-MSF specification, section 3.4).
 
@@ -241,23 +243,27 @@ A pattern is applied as follows:
 #. Set ``occ_clu_sel`` (0 for fab_clk, 1 for clu_clk) and ``occ_two_pulse``
    during shift, and hold them until the capture ends.
 #. Drop ``scan_en`` while ``scan_clk`` is low, and keep ``scan_clk``
-   running. Each controller releases the scan leg on a falling ``scan_clk``
-   edge, takes its fast leg on a falling edge of its own clock, and the
-   controller chosen by ``occ_clu_sel`` then passes one full-period pulse of
-   its fast clock, or two with ``occ_two_pulse``. The other domain receives
-   none, so one capture clocks exactly one domain and no path between the
-   domains is captured.
-#. Raise ``scan_en`` after the pulses, eight ``scan_clk`` cycles after it
-   fell as the controller testbench does, and shift the response out.
+   running. ``scan_en`` closes the scan leg of both controllers at once, so
+   no further ``scan_clk`` edge reaches either domain. Each controller then
+   releases its scan select on a falling ``scan_clk`` edge and takes its fast
+   leg on a falling edge of its own clock, and the controller chosen by
+   ``occ_clu_sel`` passes one full-period pulse of its fast clock, or two
+   with ``occ_two_pulse``. The other domain receives no edge, so one capture
+   clocks exactly one domain and no path between the domains is captured.
+#. Raise ``scan_en`` while ``scan_clk`` is low, after the pulses, eight
+   ``scan_clk`` cycles after it fell as the controller testbench does, and
+   shift the response out.
 
-The project's OCC check placed the fall of ``scan_en`` every 50 ps of the
-``scan_clk`` period and every 25 ps of the fast period, with one and two
-pulses and either domain selected (32,000 captures a run), at 1.0 GHz and
-100 MHz, on the RTL and on the controllers' netlist with the delays of run
-H's final layout at SS and FF (Dryas-MSF specification, section 6.1). The
-first capture pulse came at most 30.5 ns after ``scan_en`` fell (SS), and
-the first full shift pulse at most 34.0 ns after it rose. Every selected
-domain received exactly the pulses asked for, and the other domain none.
+The project's OCC check places the fall of ``scan_en`` every 50 ps of the
+low phase of ``scan_clk``, 500 ps clear of both of its edges, and every
+25 ps of the fast period, with one and two pulses and either domain
+selected (12,960 captures a run), at 1.0 GHz and 100 MHz (Dryas-MSF
+specification, section 6.1). On the RTL the first capture pulse came at
+most 24.0 ns after ``scan_en`` fell, and the first full shift pulse at most
+32.5 ns after it rose. No ``scan_clk`` edge reached either domain in
+capture, every selected domain received exactly the pulses asked for, and
+the other domain none. The controllers' netlist has not yet been simulated
+with the delays of a layout that holds the gated scan leg.
 
 8. Power
 ========

@@ -93,7 +93,8 @@ Every output is driven straight from a register. In functional operation
 -------------------
 
 A beat is transferred in each cycle in which ``ing<p>_valid`` and
-``ing<p>_ready`` are both high. A line is the sequence of beats from a first
+``ing<p>_ready`` are both high. A sender may lower ``ing<p>_valid`` before
+its beat is taken. A line is the sequence of beats from a first
 beat up to the beat with ``ing<p>_last`` set or the fourth beat, whichever
 comes first. Beat k of a line holds bytes 16k to 16k+15 of the 64-byte line.
 The line address is taken from the first beat and the address of later beats
@@ -104,11 +105,14 @@ write nothing.
 ``ing<p>_ready`` is low while the fabric domain is in reset. Otherwise it
 changes only between lines: once a line's first beat has been taken, ready
 stays high until the line's last beat has been taken. A port holds three
-lines, so one port sending full lines back to back on every cycle is not
-stalled while the banks keep up. With six banks, four ports that all send
-full lines back to back ask for more bank cycles than the banks have once
-their delivery reads are counted, so ready then drops between lines for as
-long as the banks need. A sender must not continue a line
+lines and passes them to the banks no faster than it takes them, so in an
+unbroken stream of full lines the cycles that its lines wait at a bank, for
+a delivery read or for another port's line, add up. The buffer absorbs five
+such cycles, and each further one holds ready low for one cycle between
+lines. Four ports that send a burst of 48 full lines, port p's line k to
+mailbox 4k + p at one offset, are not stalled. Lines of two ports that meet
+at one bank wait for each other, and ready can then drop between lines.
+A sender must not continue a line
 across ``fab_rst_n``: after the reset the next beat taken is a first beat.
 
 2.2 Window match
@@ -124,7 +128,9 @@ lowest matching window wins. The line's offset is ``o = A[19:0] and MASK_i``,
 and the stash address of the line is rebuilt at delivery as
 ``(BASE_i and not MASK_i) or o`` from the window registers as they are then.
 A line that no window matches is discarded and counted in ``DISCARD[p]``.
-A window may be changed only while it is disabled and none of its lines is
+A write to ``CTRL[i]`` applies to every line whose first beat is taken at
+or after the fab_clk edge that ends the write's data phase. A window may be
+changed only while it is disabled and none of its lines is
 held in the block. Software disables the window and waits at least 3T + 200
 cycles, with T (``LINE_TIMEOUT``) not zero, by which time every line of the
 window has been delivered or dropped. A change to an enabled window, or to a
@@ -176,7 +182,9 @@ The outcome of requests that meet on one line or one resource is given below.
    =====================================  =============================================
 
 A line is complete when each of its four beats has had at least one byte
-strobe set since its bank slot was last emptied. A new line in an empty slot
+strobe set since its bank slot was last emptied. A line with no strobe set
+on any beat leaves its bank slot as it was, so it is never dropped or counted
+in ``DROP_COUNT``. A new line in an empty slot
 starts with no beat valid and no stale byte.
 
 Two lines of one mailbox share a bank slot when their offsets differ by a
@@ -225,8 +233,9 @@ other traffic contends, at any phase of the two clocks.
 5. Doorbells
 ============
 
-A line is counted for its mailbox when its last beat leaves the stash port.
-Each mailbox has a count of lines not yet reported, a threshold and a
+A line enters its mailbox's count at the clu_clk edge at which the L3 takes
+its last beat. Each mailbox has a count of lines not yet reported, a
+threshold and a
 timeout. A mailbox is pending when its count is not zero and either its count
 has reached a threshold that is not zero, or its oldest unreported line has
 waited for a timeout that is not zero, or its count is 255. The timeout
@@ -235,10 +244,14 @@ becomes pending between 16(N-1) and 16N cycles after the first unreported
 line was counted, or after the last doorbell was accepted if lines remained.
 
 Pending mailboxes are served in round-robin order. Each mailbox is examined
-once every 16 cycles, so a doorbell is loaded within 64 cycles after its
-mailbox becomes pending. ``db_valid``,
+once every 16 cycles, and a doorbell can be loaded at the edge that ends the
+previous one's handshake, so while ``db_ready`` is high a doorbell is loaded
+within 64 cycles after its mailbox becomes pending. A pending mailbox whose
+examination finds a doorbell still waiting for ``db_ready`` takes its turn
+in round-robin order among such mailboxes, so none is passed over however
+the L3 accepts. ``db_valid``,
 ``db_mailbox`` and ``db_lines`` are loaded together, with ``db_lines`` equal
-to the mailbox's count at that moment, and stay unchanged until
+to the mailbox's count before the loading edge, and stay unchanged until
 ``db_ready`` is high. On that cycle the reported number is taken off the
 count, and lines counted meanwhile remain for the next doorbell. A doorbell
 never reports a line before its last beat has left the stash port.
@@ -253,12 +266,18 @@ The slave takes a transfer when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high. Only word transfers are legal. A transfer with
 ``ahb_hsize`` other than 2 or an address not aligned to a word ends with an
 ERROR response and has no effect. Writes to fab registers take no wait state.
-Reads of fab registers take one wait state. Accesses to clu registers wait
-until the cluster domain has acknowledged them, which takes up to 16
-cluster cycles plus the handshake. An access to a clu register
+Reads of fab registers and of unmapped words take one wait state. Accesses
+to clu registers wait until the cluster domain has acknowledged them.
+Counted from the start of the data phase, and including the wait for the
+acknowledge of the previous clu access to fall, a read waits at most 7
+fab_clk cycles plus 23 clu_clk cycles and a write at most 7 fab_clk cycles
+plus 8 clu_clk cycles, which is 30 and 15 wait states with both clocks at
+1.0 GHz. An access to a clu register
 while the cluster domain is in reset waits up to 16 cycles for it to leave
 reset, and ends with an ERROR response if it has not, or if the cluster
-domain enters reset during the access. An ERROR response is two cycles with
+domain enters reset before it has acknowledged the access. An access
+acknowledged before the reset ends normally, and the reset then clears what
+it wrote. An ERROR response is two cycles with
 ``ahb_hresp`` high, the first with ``ahb_hreadyout`` low. Unmapped words read
 as zero and ignore writes, and writes to read-only registers are ignored.
 
@@ -304,8 +323,10 @@ the end of the transfer.
 7. Resets
 =========
 
-Each reset is asserted asynchronously and released synchronously inside the
-block. A reset must be held low for at least 64 cycles of fab_clk and 64
+Each reset may be asserted at any time. Inside the block it takes effect at
+the first edge of its domain's clock after the assertion, or the second when
+the assertion meets that edge, and it is released at the second edge after
+the port rises. A reset must be held low for at least 64 cycles of fab_clk and 64
 cycles of clu_clk, with both clocks running. No port accepts a transfer while
 the logic behind it is in reset, and a transfer offered in the first cycle
 after a reset ends is taken, not lost.
@@ -322,13 +343,15 @@ after a reset ends is taken, not lost.
                       already started at the stash port is finished, and the
                       lines still queued are dropped. The cluster side keeps its
                       thresholds, counts and credits.
-   ``clu_rst_n``      The stash port stops at the first clu_clk edge of the
-                      reset (``stash_valid`` and ``db_valid`` low, and the L3
+   ``clu_rst_n``      The stash port stops at the edge after the reset takes
+                      effect (``stash_valid`` and ``db_valid`` low, and the L3
                       drops a line cut short), the credit count is zero, doorbell counts, thresholds and
                       timeouts return to their reset values, and the crossing
                       FIFO is flushed: queued lines are dropped and counted in
-                      FLUSH_DROPS. The fab side keeps every line held in the
-                      banks and delivers it after the reset.
+                      FLUSH_DROPS. Delivery takes no line from the banks later
+                      than the third fab_clk edge after the reset takes
+                      effect, and the fab side keeps every line still held in
+                      the banks and delivers it after the reset.
    Both               Everything is cleared.
    =================  ==============================================================
 
@@ -345,8 +368,10 @@ the first lines after a reset may wait for the last flush to end.
 With ``test_mode`` high each fast domain is clocked through its on-chip clock
 controller. With ``scan_en`` high both domains shift on ``scan_clk`` through
 the 16 chains from ``scan_in[c]`` to ``scan_out[c]``. When ``scan_en`` falls
-each controller moves its domain to the fast clock, and the domain chosen by
-``occ_clu_sel`` receives one full-period pulse of its fast clock, or two when
-``occ_two_pulse`` is high. The other fast domain receives none, so no path
-between the two fast domains is captured. In test mode the reset
+no further ``scan_clk`` edge reaches either domain, each controller moves its
+domain to the fast clock, and the domain chosen by ``occ_clu_sel`` receives
+one full-period pulse of its fast clock, or two when ``occ_two_pulse`` is
+high. The other fast domain receives no edge, so no path between the two
+fast domains is captured. ``scan_en`` must change only while ``scan_clk`` is
+low. In test mode the reset
 synchronizers are bypassed, and each reset port acts directly.

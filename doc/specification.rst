@@ -302,9 +302,12 @@ clock through logic and holds its clock gate open. In test mode a
 glitch-free switch selects between ``scan_clk`` and the gated fast clock. It
 changes legs only while both legs are low, each leg's select being retimed on
 the falling edge of its own clock. In shift the switch selects ``scan_clk``.
-When ``scan_en`` falls it moves to the fast leg, and only once that select is
-in force does the pulse counter open the gate for one pulse, or two with
-``occ_two_pulse``, and only in the domain that ``occ_clu_sel`` chooses. The
+The ``scan_clk`` leg is also gated by ``scan_en``, which the test procedure
+moves only while ``scan_clk`` is low, so no ``scan_clk`` edge reaches either
+domain once ``scan_en`` has fallen. The switch then moves to the fast leg,
+and only once that select is in force does the pulse counter open the gate
+for one pulse, or two with ``occ_two_pulse``, and only in the domain that
+``occ_clu_sel`` chooses. The other domain receives no edge. The
 controller's mux and gate, and the clock port's driver, are part of the
 insertion delay budget of 350 ps at SS.
 
@@ -340,12 +343,17 @@ delays up to 500 ps on that input.
 4.3 Resets
 ----------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain, bypassed by the raw port in test mode. All
-other flops use a synchronous reset from the synchronizer output, since no
-ASAP7 scan flop has an asynchronous reset. ``ing<p>_ready`` is the exception:
-it is cleared asynchronously by the synchronizer output, so no beat is taken
-on the edge at which the reset is asserted. ``stash_credit`` passes three
+Each reset port clears only the first flop of a two-flop synchronizer in its
+own domain. The second flop takes both the assertion and the release on a
+clock edge, so the domain enters reset at the first edge after the assertion
+and leaves it at the second edge after the release. No asynchronously
+asserted reset therefore reaches the data input of a flop that keeps its
+value through the reset, such as the crossing FIFO's read pointers or the
+delivery's bank and slot registers. In test mode the raw port bypasses the
+synchronizer. All other flops use a synchronous reset from the synchronizer
+output, since no ASAP7 scan flop has an asynchronous reset. ``ing<p>_ready``
+is the exception: it is cleared asynchronously by the synchronizer output,
+so in test mode it falls with the port. ``stash_credit`` passes three
 flops without reset ahead of the credit counter, one more than the reset
 synchronizer, so a credit in the first cycle after ``clu_rst_n`` rises is
 counted even when the synchronizer takes an extra edge. The AHB address phase is captured by flops without reset, enabled by
@@ -464,29 +472,30 @@ database.
 
 Both controllers are simulated as the top connects them, on the RTL and on
 the final netlist's controller cells with the layout's delays at SS and FF.
-The ``scan_en`` edge is placed every 50 ps of the ``scan_clk`` period and
-every 25 ps of the fast period, with one and two pulses and either domain
-selected. A capture passes when the selected domain gets exactly its
-pulses, one period apart, the stopped domain none, and no high or low phase
-is shorter than the functional clock's at the same point. The table below
-gives the shortest phases of two-pulse captures.
+The ``scan_en`` edge is placed every 50 ps from 5.5 to 9.5 ns after a
+``scan_clk`` rise, in the low phase and 500 ps clear of both ``scan_clk``
+edges as the test procedure requires, and every 25 ps of the fast period,
+with one and two pulses and either domain selected. A capture passes when no
+``scan_clk`` edge reaches either domain between the fall and the rise of
+``scan_en``, the selected domain gets exactly its pulses, one period apart,
+the stopped domain no edge, and no high or low phase is shorter than the
+functional clock's at the same point. The table below gives the RTL runs of
+the controllers with the ``scan_en`` gate on the scan leg.
 
 .. table:: Clock controller simulation
 
-   =========  ==========  ======  ==========================  ==========================
-   Run        Captures    Misses  fab_clk high / low (ps)     clu_clk high / low (ps)
-   =========  ==========  ======  ==========================  ==========================
-   RTL        3 x 32,000  0       500 / 500                   500 / 500
-   SS         32,000      0       506 / 494 (flop 519 / 481)  505 / 495 (flop 516 / 484)
-   FF         32,000      0       501 / 499 (flop 508 / 492)  501 / 499 (flop 504 / 496)
-   =========  ==========  ======  ==========================  ==========================
+   =========  ==========  ======  =======================  =======================
+   Run        Captures    Misses  fab_clk high / low (ps)  clu_clk high / low (ps)
+   =========  ==========  ======  =======================  =======================
+   RTL        3 x 12,960  0       500 / 500                500 / 500
+   =========  ==========  ======  =======================  =======================
 
 The three RTL runs put 0, 250 and 500 ps of delay on the cluster
 controller's ``scan_clk`` input, covering the shift balance that is sized
-after the tree (22.8 ps in run H). The flop figures are the functional clock's own at a flop of each tree. In
-every capture two or three ``scan_clk`` pulses reach both domains after
-``scan_en`` falls and before the fast leg is taken. They capture with ``scan_en`` low,
-so pattern generation must count them.
+after the tree. The first capture pulse comes at most 24.0 ns after
+``scan_en`` falls, and the first full shift pulse at most 32.5 ns after it
+rises. No layout with the gated scan leg exists yet, so the netlist runs at
+SS and FF have not been made for it.
 
 6.2 Capture-mode clocks
 -----------------------

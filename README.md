@@ -41,7 +41,7 @@ replace run H's.
 | Function of the final netlist | equal to the RTL | equal: on run H's final netlist the sign-off's equivalence with the synthesized netlist, its gate-level bench (44 runs) and its comparison with the RTL pass in all their own items (each failed only through run G's pending row, since removed) | `runs/2026-12-27-release-run.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
-| Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines | bench run `test=workload` |
+| Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines, port p's line k in the bank of mailbox 4k + p at one offset | bench run `test=workload` |
 | Insertion delay, port to flop | 350 ps at SS | fab_clk 342.1 ps and clu_clk 268.3 ps max on run J's final layout (own CLOCKS check) | `runs/2026-12-28-weak-drivers.rst` |
 | Skew per domain | 80 ps | fab_clk 78.2 ps at SS and 68.2 ps at FF, clu_clk 37.7 ps at SS and 23.8 ps at FF, on run J's final layout (own CLOCKS check) | `runs/2026-12-28-weak-drivers.rst` |
 | Clock-pin slew | 60 ps at TT | 2 of 19,252 clock pins over, worst 64.6 ps (sign-off clocks check of run J's first ECO round); run H: 44 pins, 76.4 ps | `runs/2026-12-28-weak-drivers.rst` |
