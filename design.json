@@ -72,6 +72,7 @@
       "+test=conflict",
       "+test=config",
       "+test=doorbell",
+      "+test=doorbell_neighbour",
       "+test=reset_fab",
       "+test=reset_clu",
       "+test=reset_both",

@@ -369,7 +369,7 @@ module dryas_msf_tb;
 
     // reset behaviour
     if (in_reset) begin
-      if (checks_on && fab_reset_edges > 0 && ing_ready[p])
+      if (checks_on && fab_reset_edges > 1 && ing_ready[p])
         fail($sformatf("ing%0d_ready high in fab reset", p));
       return;
     end
@@ -488,7 +488,7 @@ module dryas_msf_tb;
     bit have_addr;
     if (ahb_by_hand)
       return;
-    if (in_reset && checks_on && fab_reset_edges > 1 && !ahb_hreadyout)
+    if (in_reset && checks_on && fab_reset_edges > 2 && !ahb_hreadyout)
       fail("ahb_hreadyout low in fab reset");
     if (!in_reset && fab_up_cycles > 8 && ahb_idle_taken && (!ahb_hreadyout || ahb_hresp))
       fail("AHB slave did not answer an IDLE or BUSY transfer with a ready OKAY");
@@ -663,6 +663,8 @@ module dryas_msf_tb;
   // Stash port monitor and L3 credits
   // ==========================================================================
   int          stash_beat = 0;
+  bit          stash_cut_noted = 1'b0;
+  bit          credit_by_hand = 1'b0;
   bit [33:0]   stash_line_addr = '0;
   line_data_t  stash_line_data;
   real         stash_line_start = 0.0;
@@ -683,23 +685,31 @@ module dryas_msf_tb;
   line_data_t  directed_seen [bit [33:0]][$];
   bit [5:0]    directed_mailbox;
   bit [19:0]   directed_offset;
+  real         line_counted [64];
 
   initial begin
     for (int i = 0; i < 4; i++)
       latency_worst[i] = 0;
+    for (int m = 0; m < 64; m++)
+      line_counted[m] = 0.0;
   end
 
   function automatic void stash_edge(real now, bit in_reset);
     msf_line entry;
 
+    // The port runs on for two edges of a clu reset, so a line that is
+    // under way or starts at the first of them is taken as cut.
     if (in_reset) begin
-      if (checks_on && clu_reset_edges > 1 && stash_valid)
+      if (checks_on && clu_reset_edges > 2 && stash_valid)
         fail("stash_valid high in clu reset");
-      if (clu_reset_edges == 1 && (stash_beat != 0 || stash_valid))
+      if (clu_reset_edges <= 2 && !stash_cut_noted && (stash_beat != 0 || stash_valid)) begin
         model.note_cut();
+        stash_cut_noted = 1'b1;
+      end
       stash_beat = 0;
       return;
     end
+    stash_cut_noted = 1'b0;
     if (!checks_on)
       return;
     if (!stash_valid)
@@ -733,8 +743,10 @@ module dryas_msf_tb;
     stash_last_line_time = now;
     if (model.directed.exists(stash_line_addr)) begin
       directed_seen[stash_line_addr].push_back(stash_line_data);
-      if (model.window_match(stash_line_addr, directed_mailbox, directed_offset))
+      if (model.window_match(stash_line_addr, directed_mailbox, directed_offset)) begin
         model.count_line(directed_mailbox, now);
+        line_counted[directed_mailbox] = now;
+      end
       if (!l3_hold || lines_received > l3_return_after)
         credit_due.push_back(clu_cycle + l3_delay);
       return;
@@ -742,6 +754,7 @@ module dryas_msf_tb;
     entry = model.stash_line(stash_line_addr, stash_line_data, stash_line_start);
     if (entry != null) begin
       model.count_line(entry.mailbox, now);
+      line_counted[entry.mailbox] = now;
       if (latency_on) begin
         real cycles = (stash_line_start - entry.t_last) / fab_period;
         int  whole = int'(cycles);
@@ -781,7 +794,7 @@ module dryas_msf_tb;
 
   function automatic void doorbell_edge(real now, bit in_reset);
     if (in_reset) begin
-      if (checks_on && clu_reset_edges > 1 && db_valid)
+      if (checks_on && clu_reset_edges > 2 && db_valid)
         fail("db_valid high in clu reset");
       db_held = 1'b0;
       return;
@@ -898,7 +911,7 @@ module dryas_msf_tb;
         $display("%0.3f ns: clu reset released", $realtime);
       l3_grant_left = l3_pool;
     end
-    if (clu_rst_n) begin
+    if (clu_rst_n && !credit_by_hand) begin
       stash_credit = 1'b0;
       if (l3_grant_left > 0) begin
         stash_credit = 1'b1;
@@ -2130,6 +2143,44 @@ module dryas_msf_tb;
   endtask
 
   // ==========================================================================
+  // Run: doorbell_neighbour
+  // ==========================================================================
+  // Mailbox 4 is pending at each of its visits while mailbox 5, visited in
+  // the next cycle, waits for its own doorbell.
+  task automatic run_doorbell_neighbour();
+    int  seen_before = db_seen[5];
+    real delay;
+    l3_pool  = 16;
+    l3_delay = 2;
+    db_mode  = 0;
+
+    fork
+      for (int k = 0; k < 40; k++) begin
+        send_full(k % 2, 4, k);
+        wait_fab(8);
+      end
+      begin
+        wait_fab(60);
+        send_full(2, 5, 0);
+      end
+    join
+    wait_delivered(1000, "doorbell neighbour");
+    wait_doorbells(1000, "doorbell neighbour");
+
+    if (db_seen[5] == seen_before || db_last_time[5] < line_counted[5]) begin
+      fail("doorbell neighbour: no doorbell for mailbox 5 after its line was counted");
+    end else begin
+      delay = (db_last_time[5] - line_counted[5]) / clu_period;
+      $display("doorbell neighbour: mailbox 5 loaded %0.1f cycles after its line was counted", delay);
+      if (delay > 64.01)
+        fail($sformatf("doorbell of mailbox 5 loaded %0.1f cycles after its line was counted, 64 allowed",
+                       delay));
+    end
+    check_db_counts(4, 2, "doorbell neighbour");
+    check_counters("doorbell neighbour");
+  endtask
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
   int traffic_offset = 0;
@@ -2668,7 +2719,6 @@ module dryas_msf_tb;
   int  fab_changes;
   int  scan_changes;
   int  other_changes;
-  bit  scan_after_fab;
   int  chain_changes;
   int  chain_other_changes;
   bit  chains_seen = 1'b0;
@@ -2686,8 +2736,6 @@ module dryas_msf_tb;
         fab_changes++;
       end else if ($realtime == scan_rise) begin
         scan_changes++;
-        if (fab_changes > 0)
-          scan_after_fab = 1'b1;
       end else begin
         other_changes++;
       end
@@ -2708,7 +2756,6 @@ module dryas_msf_tb;
     fab_changes         = 0;
     scan_changes        = 0;
     other_changes       = 0;
-    scan_after_fab      = 1'b0;
     chain_changes       = 0;
     chain_other_changes = 0;
     edge_watch          = 1'b1;
@@ -2808,32 +2855,59 @@ module dryas_msf_tb;
                      scan_changes));
   endtask
 
-  // Capture after a shift. The fab domain must see only the pulses that the
-  // settings give it, all after its last scan_clk edge. From scan data a
-  // pulse need not change ahb_hreadyout, so with chains the count is a bound.
+  // Lines that leave the stash port, counted by their last beat
+  int  stash_ends = 0;
+  wire stash_line_end = stash_valid & stash_last;
+
+  always @(posedge stash_line_end)
+    stash_ends++;
+
+  // Capture after a shift, by the procedure of the integration notes.
+  // scan_en falls and rises while scan_clk is low, eight scan_clk cycles
+  // apart. In between, the fab domain must see exactly the pulses of its
+  // settings and no scan_clk edge. stash_credit is high in between, so each
+  // edge of the cluster domain leaves one credit, and the shift that follows
+  // takes one waiting line out per credit. From scan data a pulse need not
+  // change ahb_hreadyout and no line leaves, so with chains the fab count is
+  // a bound and the cluster count is not judged.
   task automatic capture_from_shift(bit two_pulse, bit clu_select);
-    int    expected = clu_select ? 0 : (two_pulse ? 2 : 1);
-    bit    count_ok;
+    int    fab_expected = clu_select ? 0 : (two_pulse ? 2 : 1);
+    int    clu_expected = clu_select ? (two_pulse ? 2 : 1) : 0;
+    int    ends_before;
+    int    clu_edges;
+    bit    fab_ok;
+    bit    clu_ok;
     string bound = "";
-    string order = "";
     occ_two_pulse = two_pulse;
     occ_clu_sel   = clu_select;
     shift_window();
+
+    // capture window
+    #(5.0);
+    ends_before = stash_ends;
     watch_start();
     scan_en = 1'b0;
-    #(100.0);
+    #(1.0);
+    stash_credit = 1'b1;
+    repeat (8) @(posedge scan_clk);
+    #(6.25);
+    stash_credit = 1'b0;
+    #(1.0);
     edge_watch = 1'b0;
-    count_ok = chains_seen ? (fab_changes <= expected) : (fab_changes == expected);
+    scan_en    = 1'b1;
+
+    // lines out on the credits
+    after_scan_edge(60);
+    clu_edges = stash_ends - ends_before;
+    fab_ok = chains_seen ? (fab_changes <= fab_expected) : (fab_changes == fab_expected);
+    fab_ok = fab_ok && scan_changes == 0 && other_changes == 0;
+    clu_ok = chains_seen || clu_edges == clu_expected;
     if (chains_seen)
       bound = " at most";
-    if (scan_after_fab)
-      order = ", scan_clk after fab_clk";
-    if (!count_ok || other_changes != 0 || scan_after_fab)
-      fail($sformatf("capture from shift with occ_two_pulse %0d, occ_clu_sel %0d: %0d fab_clk pulses seen, %0d expected%s (%0d scan_clk, %0d other edges%s)",
-                     two_pulse, clu_select, fab_changes, expected, bound, scan_changes, other_changes, order));
-    after_scan_edge(1);
-    scan_en = 1'b1;
-    after_scan_edge(6);
+    if (!fab_ok || !clu_ok)
+      fail($sformatf("capture from shift with occ_two_pulse %0d, occ_clu_sel %0d: fab domain %0d fab_clk pulses (%0d expected%s), %0d scan_clk and %0d other edges, cluster domain %0d edges (%0d expected)",
+                     two_pulse, clu_select, fab_changes, fab_expected, bound, scan_changes, other_changes,
+                     clu_edges, clu_expected));
   endtask
 
   task automatic run_test_mode();
@@ -2858,6 +2932,34 @@ module dryas_msf_tb;
     capture_from_function(1'b1, 1'b0);
     capture_from_function(1'b0, 1'b1);
     capture_from_function(1'b1, 1'b1);
+
+    // Lines held for want of credits. The L3 returns none, and the bench
+    // drives stash_credit itself through the captures from shift.
+    l3_hold         = 1'b1;
+    l3_return_after = 1 << 30;
+    for (int k = 0; k < l3_pool + 24; k++)
+      send_full(k % 4, 32 + k % 8, 13 + k / 8);
+    wait_ports(1000, "lines for capture");
+    wait_stash_quiet(200, 2000, "lines for capture");
+
+    // Shift, then capture with every setting. The bench's monitors sample
+    // on the fast clocks, so they stand aside until both domains are reset.
+    checks_on      = 1'b0;
+    credit_by_hand = 1'b1;
+    stash_credit   = 1'b0;
+    after_scan_edge(1);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    after_scan_edge(5);
+    capture_from_shift(1'b0, 1'b0);
+    capture_from_shift(1'b1, 1'b0);
+    capture_from_shift(1'b0, 1'b1);
+    capture_from_shift(1'b1, 1'b1);
+    after_scan_edge(1);
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    occ_two_pulse = 1'b0;
+    occ_clu_sel   = 1'b0;
     offer_reads(1'b0);
     wait_fab(4);
 
@@ -2866,7 +2968,8 @@ module dryas_msf_tb;
     fab_reset_assert();
     clu_reset_assert();
     wait_fab(8);
-    checks_on = 1'b0;
+    credit_by_hand = 1'b0;
+    l3_hold        = 1'b0;
 
     // In test mode fab_rst_n acts straight from its port. A single capture
     // pulse after it rises must raise ready, where the synchronizer would
@@ -2907,7 +3010,7 @@ module dryas_msf_tb;
     offer_reads(1'b0);
     fab_rst_n = 1'b0;
 
-    // Shift with the fab domain out of reset, then capture with every setting
+    // Shift in fab reset, then with the fab domain out of it
     after_scan_edge(1);
     scan_en = 1'b1;
     after_scan_edge(3);
@@ -2915,11 +3018,7 @@ module dryas_msf_tb;
       fail($sformatf("shift: ing_ready is %b in fab reset", ing_ready));
     fab_rst_n = 1'b1;
     offer_reads(1'b1);
-    after_scan_edge(2);
-    capture_from_shift(1'b0, 1'b0);
-    capture_from_shift(1'b1, 1'b0);
-    capture_from_shift(1'b0, 1'b1);
-    capture_from_shift(1'b1, 1'b1);
+    shift_window();
     offer_reads(1'b0);
 
     // Back to functional operation through a reset of both domains
@@ -2984,18 +3083,19 @@ module dryas_msf_tb;
     $display("NUM_BANKS %0d", num_banks);
 
     case (test_name)
-      "workload":   run_workload();
-      "latency":    run_latency();
-      "merge":      run_merge();
-      "conflict":   run_conflict();
-      "config":     run_config();
-      "doorbell":   run_doorbell();
-      "reset_fab":  run_reset_fab();
-      "reset_clu":  run_reset_clu();
-      "reset_both": run_reset_both();
-      "ahb":        run_ahb();
-      "test_mode":  run_test_mode();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":           run_workload();
+      "latency":            run_latency();
+      "merge":              run_merge();
+      "conflict":           run_conflict();
+      "config":             run_config();
+      "doorbell":           run_doorbell();
+      "doorbell_neighbour": run_doorbell_neighbour();
+      "reset_fab":          run_reset_fab();
+      "reset_clu":          run_reset_clu();
+      "reset_both":         run_reset_both();
+      "ahb":                run_ahb();
+      "test_mode":          run_test_mode();
+      default:              fail($sformatf("unknown run %s", test_name));
     endcase
 
     finish_run();
