@@ -24,6 +24,15 @@ SIGNOFF_ARGS=--record` then ran the sign-off to its verdict in 2 h 42 min
 (section 6.4): SIGNOFF FAIL, with setup, clock-pin slew and slew at FF
 open and IR failing only through a pending row that it no longer needed.
 
+The RTL was repaired after run J (`runs/2026-12-28-rtl-repairs.rst`,
+commits `8c7858b` to `f59021c`): doorbells are loaded in the handshake
+cycle and mailboxes passed over take turns, `scan_en` closes each clock
+controller's scan leg so that no `scan_clk` edge reaches a domain in
+capture, and each reset synchronizer takes the assertion on a clock edge.
+No layout of the repaired RTL has been routed, so every layout figure below
+is of the RTL before the repairs, and the RTL figures (bench, coverage,
+mutants, cells) are of the repaired RTL.
+
 Run J of `runs/2026-12-28-weak-drivers.rst` is the latest layout: the flow
 of commit `0a99ff0` from run I's clock trees, with buffers beside weak
 drivers of long nets and later capture clocks in each ECO round. Its final
@@ -50,9 +59,9 @@ replace run H's.
 | Utilization over the L | 53% | 52.8% on run J's final layout (own TARGETS check) | `runs/2026-12-28-weak-drivers.rst` |
 | Static IR drop per rail | 3% | at SS 1.97% VDD and 1.93% VSS (sign-off ir check of run J's first ECO round), at FF 1.31% VDD and 1.29% VSS on run J's final layout (own IR_FF check) | `runs/2026-12-28-weak-drivers.rst` |
 | SLVT share | 32% of cells | 8.74% of cells on run J's final layout (own SLVT check) | `runs/2026-12-28-weak-drivers.rst` |
-| Cells | about 50,000 | 126,708 synthesized, 146,204 with taps after the tree and its repair (run H) | `runs/2026-12-27-release-run.rst` |
-| Coverage, lines and branches | 90% | 100% and 100% (sign-off coverage check passes on run H) | `runs/2026-12-27-release-run.rst` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20; the survivor changes only the free delivery order of a bank (sign-off mutants check passes on run H) | `runs/2026-12-25-signoff.rst`, `runs/2026-12-27-release-run.rst` |
+| Cells | about 50,000 | 128,525 synthesized from the repaired RTL; run H (RTL before the repairs): 126,708 synthesized, 146,204 with taps after the tree and its repair | `runs/2026-12-28-rtl-repairs.rst`, `runs/2026-12-27-release-run.rst` |
+| Coverage, lines and branches | 90% | 100% and 100% on the repaired RTL (sign-off coverage check) | `runs/2026-12-28-rtl-repairs.rst` |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 on the repaired RTL (sign-off mutants check passes); one survivor changes only the free delivery order of a bank, the other removes the doorbell's exclusion of the mailbox held in the register, which no test yet catches | `runs/2026-12-28-rtl-repairs.rst` |
 | Global route overflow | 0 | 0 on run H's first global route | `runs/2026-12-27-release-run.rst` |
 | Detailed routing | no violation | 0 after 24 passes (4,811 s, 26.8 GB on 8 threads), and 0 after each of the three ECO routes; sign-off DRC passes | `runs/2026-12-27-release-run.rst` |
 | Hand-off views | read back by their consumers | LEF, GDS, constraints and all seven timing models pass, worst arc 0.81 ps from the flat layout (run H) | `runs/2026-12-27-release-run.rst` |
@@ -90,14 +99,16 @@ and the flow of the commits after it.
 
 RTL freeze is declared at commit `7ab0dba`. The RTL and its testbench are
 frozen: a later change needs a reason from a report, a review or a failing
-test. The bench's test-mode run was reworked after the freeze because it did
+test. Three repairs came after the freeze, each with a test that fails on
+the RTL before it (doorbell, clock controllers, reset synchronizers; record
+of 2026-12-28). The bench's test-mode run was reworked after the freeze because it did
 not hold on stitched gate netlists, which gate simulation requires. The L
 outline is fixed at a 284 um box with a 156.5 um notch (box area
 80,656 um2), derived in section 5 of the specification from the measured
 placement and the growth by the tree.
 
 Closed: the specification and its review, the Murphi models, the full RTL
-at six banks with a four-cycle bank, the testbench (eleven runs, all
+at six banks with a four-cycle bank, the testbench (twelve runs, all
 passing) with mutants and coverage in CI, the three mode SDCs, scan
 stitching into 16 chains with a shift simulation through every chain, the
 project's own sign-off scripts, and a complete flow from RTL to a routed
@@ -155,8 +166,10 @@ place. `make model` also needs the Debian package `rumur`.
 This runs `make ci`: the sign-off checks of the design and its bench (lock,
 design, bench, mutants, coverage), the flow through global placement with
 its own checks,
-`signoff run --early` on the placed database, and the floorplan and scan
-target check.
+`signoff run --early` on the placed database, the floorplan and scan
+target check, the clock controller bench on the RTL, the doorbell unit bench
+and the structural check that no asynchronously asserted reset reaches a
+flop that keeps its value through the reset.
 
 ## Build
 
@@ -194,4 +207,4 @@ committed files.
 | `signoff/` | Sign-off configuration, locked limits, pending items |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table, run records and layout picture |
-| `tests/` | OCC, scan shift, four-state reset and IR test benches, the own checks' fault harness, and the read-back of the hand-off views |
+| `tests/` | OCC, doorbell, scan shift, four-state reset and IR test benches, the reset cone check, the own checks' fault harness, and the read-back of the hand-off views |
