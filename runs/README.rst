@@ -87,6 +87,8 @@ DRC do not apply before routing.
    2026-12-28  weak-drivers (round 4)  routed      -16.0      -0.06     +5.1 (FF)    --        0      stage as committed
    2026-12-28  weak-drivers (launch)   routed      +0.1       0.00      +5.1 (FF)    --        0      1 clock pin moved
    2026-12-28  weak-drivers (launch)   routed      +0.1       0.00      +5.1 (all)   --        0      sign-off slack only
+   2026-12-28  rtl-repairs (first)     placement   -57.7      -13.63    -12.2 (FF)   --        --     doorbell turn search
+   2026-12-28  rtl-repairs             placement   -20.9      -0.19     -9.2 (FF)    --        --     18,092 (134,111)
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -160,6 +162,9 @@ kept third round (``weak-drivers.png``), and the round-4 and launch rows
 the two side trials of a fourth round on it, without and with the earlier
 launch clock; the second launch row is the sign-off's slack and
 electrical checks on the latter's final layout.
+
+The rtl-repairs rows are placement stages of the repaired RTL from an empty
+build folder, the first at commit ``ee500a4`` and the second at ``f59021c``.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
