@@ -781,6 +781,8 @@ module dryas_msf_tb;
   real         db_loaded = 0.0;
   int          db_mode = 0;
   int          db_ready_percent = 100;
+  int          db_accept_after = 16;
+  int          db_loaded_cycle = 0;
   int          doorbells_taken = 0;
   int          db_seen [64];
   real         db_last_time [64];
@@ -812,7 +814,8 @@ module dryas_msf_tb;
         fail($sformatf("doorbell changed while waiting: mailbox %0d lines %0d, then mailbox %0d lines %0d",
                        db_held_mailbox, db_held_lines, db_mailbox, db_lines));
     end else begin
-      db_loaded = last_clu_edge;
+      db_loaded       = last_clu_edge;
+      db_loaded_cycle = clu_cycle - 1;
       model.doorbell_load(db_mailbox, db_loaded);
     end
     if (db_ready) begin
@@ -929,6 +932,7 @@ module dryas_msf_tb;
     case (db_mode)
       0: db_ready = 1'b1;
       1: db_ready = rand_below(100) < db_ready_percent;
+      3: db_ready = db_held && clu_cycle + 1 - db_loaded_cycle == db_accept_after;
       default: db_ready = 1'b0;
     endcase
   end
@@ -2073,6 +2077,7 @@ module dryas_msf_tb;
   endtask
 
   task automatic run_doorbell();
+    int accept_delays [] = '{15, 16, 17, 32};
     l3_pool  = 16;
     l3_delay = 2;
     db_mode  = 0;
@@ -2137,6 +2142,21 @@ module dryas_msf_tb;
     wait_doorbells(1000, "long stall");
     if (model.unreported(9) != 0)
       fail($sformatf("mailbox 9 left %0d lines unreported", model.unreported(9)));
+
+    // accepted a set number of clu_clk edges after the loading edge
+    // Each mailbox is visited once in 16 cycles, so delays of 16 and 32 put
+    // the handshake at the next visit of the mailbox held in the register.
+    db_mode = 3;
+    foreach (accept_delays[i]) begin
+      db_accept_after = accept_delays[i];
+      for (int k = 0; k < 12; k++) begin
+        send_slot(12, 2400 + 16 * i + k);
+        wait_fab(6);
+      end
+      wait_delivered(1000, "doorbell held");
+      wait_doorbells(1000, "doorbell held");
+    end
+    db_mode = 0;
 
     check_db_counts(0, 64, "doorbell");
     check_counters("doorbell");
