@@ -76,11 +76,15 @@ passes on commit ``f59021c``.
 
 On the repaired RTL at commit ``1161ad0`` the sign-off command's lock,
 design, bench (17 of 17 items), coverage (100% of lines and branches) and
-mutants checks pass. Mutants: 28 of 30 caught and 20 of 20 control. One
-survivor changes only the free delivery order of a bank, as before. The
-other sets the doorbell's exclusion of the mailbox held in the register
-(``held_here``) to 0, and neither the bench nor the doorbell unit bench
-catches it. The four-state reset simulation (own XPROP check) passes.
+mutants checks passed, with 28 of 30 mutants and 20 of 20 control mutants
+caught. One survivor changes only the free delivery order of a bank, as
+before. The other set the doorbell's exclusion of the mailbox held in the
+register (``held_here``) to 0 in lane 1. No run accepted a doorbell on the
+held mailbox's next visit, and the doorbell unit bench missed it as well.
+The bench's doorbell run now ends with one busy mailbox in each lane whose
+doorbells are accepted 15, 16, 17 and 32 clu_clk cycles after loading. The
+same checks then give 29 of 30 and 20 of 20, with the bank-order survivor
+alone. The four-state reset simulation (own XPROP check) passes.
 Synthesis of the repaired RTL gives 128,525 cells. Its first placement
 (before the doorbell change of ``f59021c``) read -57.7 ps on clu_clk from
 the doorbell's turn search. The placement stage at ``f59021c`` (``make

@@ -2078,6 +2078,7 @@ module dryas_msf_tb;
 
   task automatic run_doorbell();
     int accept_delays [] = '{15, 16, 17, 32};
+    int held_mailboxes [] = '{12, 28, 44, 60};
     l3_pool  = 16;
     l3_delay = 2;
     db_mode  = 0;
@@ -2145,17 +2146,19 @@ module dryas_msf_tb;
 
     // accepted a set number of clu_clk edges after the loading edge
     // Each mailbox is visited once in 16 cycles, so delays of 16 and 32 put
-    // the handshake at the next visit of the mailbox held in the register.
+    // the handshake at the next visit of the mailbox held in the register,
+    // one mailbox in each lane.
     db_mode = 3;
-    foreach (accept_delays[i]) begin
-      db_accept_after = accept_delays[i];
-      for (int k = 0; k < 12; k++) begin
-        send_slot(12, 2400 + 16 * i + k);
-        wait_fab(6);
+    foreach (held_mailboxes[m])
+      foreach (accept_delays[i]) begin
+        db_accept_after = accept_delays[i];
+        for (int k = 0; k < 12; k++) begin
+          send_slot(held_mailboxes[m], 2400 + 16 * i + k);
+          wait_fab(6);
+        end
+        wait_delivered(1000, "doorbell held");
+        wait_doorbells(1000, "doorbell held");
       end
-      wait_delivered(1000, "doorbell held");
-      wait_doorbells(1000, "doorbell held");
-    end
     db_mode = 0;
 
     check_db_counts(0, 64, "doorbell");

@@ -61,7 +61,7 @@ replace run H's.
 | SLVT share | 32% of cells | 8.74% of cells on run J's final layout (own SLVT check) | `runs/2026-12-28-weak-drivers.rst` |
 | Cells | about 50,000 | 128,525 synthesized from the repaired RTL; run H (RTL before the repairs): 126,708 synthesized, 146,204 with taps after the tree and its repair | `runs/2026-12-28-rtl-repairs.rst`, `runs/2026-12-27-release-run.rst` |
 | Coverage, lines and branches | 90% | 100% and 100% on the repaired RTL (sign-off coverage check) | `runs/2026-12-28-rtl-repairs.rst` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 on the repaired RTL (sign-off mutants check passes); one survivor changes only the free delivery order of a bank, the other removes the doorbell's exclusion of the mailbox held in the register, which no test yet catches | `runs/2026-12-28-rtl-repairs.rst` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 on the repaired RTL (sign-off mutants check passes); the survivor changes only the free delivery order of a bank | `runs/2026-12-28-rtl-repairs.rst` |
 | Global route overflow | 0 | 0 on run H's first global route | `runs/2026-12-27-release-run.rst` |
 | Detailed routing | no violation | 0 after 24 passes (4,811 s, 26.8 GB on 8 threads), and 0 after each of the three ECO routes; sign-off DRC passes | `runs/2026-12-27-release-run.rst` |
 | Hand-off views | read back by their consumers | LEF, GDS, constraints and all seven timing models pass, worst arc 0.81 ps from the flat layout (run H) | `runs/2026-12-27-release-run.rst` |
