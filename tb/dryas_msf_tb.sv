@@ -698,7 +698,9 @@ module dryas_msf_tb;
     msf_line entry;
 
     // The port runs on for two edges of a clu reset, so a line that is
-    // under way or starts at the first of them is taken as cut.
+    // under way or starts at the first of them is taken as cut. Beats still
+    // count on those edges, since one line can end and the next start
+    // within them, and neither is left in the FIFO to be dropped.
     if (in_reset) begin
       if (checks_on && clu_reset_edges > 2 && stash_valid)
         fail("stash_valid high in clu reset");
@@ -706,7 +708,13 @@ module dryas_msf_tb;
         model.note_cut();
         stash_cut_noted = 1'b1;
       end
-      stash_beat = 0;
+      if (clu_reset_edges > 2) begin
+        stash_beat = 0;
+      end else if (stash_valid) begin
+        stash_beat = (stash_beat + 1) % 4;
+        if (stash_beat == 0)
+          stash_cut_noted = 1'b0;
+      end
       return;
     end
     stash_cut_noted = 1'b0;
