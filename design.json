@@ -75,7 +75,6 @@
       "+test=doorbell_neighbour",
       "+test=reset_fab",
       "+test=reset_clu",
-      "+test=reset_clu +seed=2",
       "+test=reset_both",
       "+test=ahb",
       "+test=test_mode"

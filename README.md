@@ -108,7 +108,7 @@ outline is fixed at a 284 um box with a 156.5 um notch (box area
 placement and the growth by the tree.
 
 Closed: the specification and its review, the Murphi models, the full RTL
-at six banks with a four-cycle bank, the testbench (thirteen runs, all
+at six banks with a four-cycle bank, the testbench (twelve runs, all
 passing) with mutants and coverage in CI, the three mode SDCs, scan
 stitching into 16 chains with a shift simulation through every chain, the
 project's own sign-off scripts, and a complete flow from RTL to a routed
