@@ -3004,8 +3004,11 @@ module dryas_msf_tb;
 
     // In test mode fab_rst_n acts straight from its port. A single capture
     // pulse after it rises must raise ready, where the synchronizer would
-    // need two more edges.
-    after_scan_edge(1);
+    // need two more edges. The scan select of the shift above lets go two
+    // scan_clk edges after test_mode falls, and test mode entered before
+    // that gives the fab domain a scan_clk edge with scan_en high, which
+    // shifts a stitched netlist.
+    after_scan_edge(3);
     test_mode = 1'b1;
     scan_en   = 1'b1;
     #(1.0);
