@@ -61,7 +61,7 @@ fixed instance and the overlap of the two boxes is expected.
 
 The GDS must hold nothing where the LEF leaves the block open, in the notch
 or on M8 and M9, and the read-back checks both. On the final layout of
-run H (release-run record of 2026-12-27) it finds nothing there, so the
+run K (repaired-layout record of 2026-12-28) it finds nothing there, so the
 chip may use the whole notch on every layer.
 
 3. Pins
@@ -73,8 +73,8 @@ below gives each port or bus with its edge, layer and the span of pin
 centres along the edge, measured from the die origin (southwest corner).
 The notch edges are the upright edge at x = 127.5 um and the flat edge at
 y = 127.5 um. Every notch pin stands at least 8 um from the inside corner.
-The table comes from the LEF of run H's final layout (release-run record
-of 2026-12-27). A clock or reset pin sits in the middle of its edge,
+The table comes from the LEF of run K's final layout (repaired-layout
+record of 2026-12-28). A clock or reset pin sits in the middle of its edge,
 between the bits of a bus where the span shows it.
 
 .. include:: generated/pins.rst
@@ -106,9 +106,9 @@ The insertion delays below are the late rising arrivals, with the 5% on-chip
 variation derate, at every register and macro clock pin outside the clock
 controllers, counted from the clock pin with an ideal transition. They come
 from the timing view sessions, one mode and one corner each, on the final
-database of run H (release-run record of 2026-12-27), and are regenerated
-with the views. The final stage's own clock report of that database reads
-10.9 ps more at SS (fab_clk 337.7 ps at most) because its constraints drive
+database of run K (repaired-layout record of 2026-12-28), and are
+regenerated with the views. The final stage's own clock report of that
+database reads 10.4 ps more at SS (fab_clk 344.9 ps at most) because its constraints drive
 the clock port with a ``BUFx4_ASAP7_75t_R``. Insertion at the SRAM clock
 pins rests on typical-only macro models (section 9).
 
@@ -119,8 +119,8 @@ registers see their clock the mean insertion later. The timing models carry
 the latest arrival without derate as ``max_clock_tree_path``. Their
 ``min_clock_tree_path`` (0.2 ps) is the clock controller's first clock pin
 beside the port, not a register of the tree, and must not be used for
-balancing. The skew within each domain (fab_clk 76.8 ps and clu_clk
-42.2 ps at SS) is inside the block's 80 ps target; chip hold at the ports
+balancing. The skew within each domain (fab_clk 67.1 ps and clu_clk
+32.1 ps at SS) is inside the block's 80 ps target; chip hold at the ports
 is judged from the models, which include it.
 
 5. Resets
@@ -278,10 +278,10 @@ static IR drop measured so far.
    ====================================  ================  ======================================
    Quantity                              Value             Database and run
    ====================================  ================  ======================================
-   Power on the workload, func, SS       126.4 mW          final database of run H, sign-off power
+   Power on the workload, func, SS       127.5 mW          final database of run K, sign-off power
    of which SRAM macros (fixed)          36 mW             4, 1 and 2 mW per data, tag and FIFO
-   Static IR drop at SS, VDD and VSS     1.97%, 1.93%      final database of run H, sign-off ir
-   Static IR drop at FF, VDD and VSS     1.31%, 1.29%      final database of run H, own IR_FF check
+   Static IR drop at SS, VDD and VSS     1.98%, 1.93%      final database of run K, sign-off ir
+   Static IR drop at FF, VDD and VSS     1.31%, 1.29%      final database of run K, own IR_FF check
    ====================================  ================  ======================================
 
 The drop is fed over the M7 pins as ideal supplies, so the chip's own drop
@@ -302,7 +302,7 @@ layout for any of the four macros (``fakeram_256x128``, ``fakeram7_64x28``,
 empty cells of those names, to be replaced by the memories' own layout.
 Their LEF and Liberty views are the platform's abstracts.
 
-The read-back of the views of run H's final layout gave the results below.
+The read-back of the views of run K's final layout gave the results below.
 The constraints views are held to the budgets of section 6.1, with each
 budget counted from a register of the tree. For a timing view, a difference
 is the view's slack less the flat layout's, on the ports compared in each
@@ -311,15 +311,16 @@ verdict.
 
 .. include:: generated/readback.rst
 
-Every view of run H reads back within its tolerance: the worst timing arc
-differs from the flat layout by 0.81 ps. Each output port is driven by a
+Every view of run K reads back within its tolerance: the worst timing arc
+differs from the flat layout by 0.71 ps. Each output port is driven by a
 buffer beside its pin, so the wire that a timing model cannot carry after
 the driver is short; on the layout before that change the clock-to-output
 tables of the far-driven ports were 7 to 13 ps optimistic.
 
 The block is not signed off. On the layout behind these views setup misses
-by 21.2 ps at SS in func and capture and one shift hold path by 1.1 ps at
-FF (flow extraction), as listed with the sign-off's pending items. The
+by 7.9 ps at SS in func and capture, and 14 clock pins behind one clock gate
+exceed 60 ps of slew at TT (sign-off of run K), as listed with the
+sign-off's pending items. Hold is met in every mode and corner. The
 views will be written again from the final database of the release.
 
 10. Software

@@ -463,7 +463,7 @@ cells.
 ===============
 
 The results below are those of the project's own checks on the final
-database of run H, as given in the release-run record of 2026-12-27.
+database of run K, as given in the repaired-layout record of 2026-12-28.
 ``make signoff`` runs them through the own-check runner on each new final
 database.
 
@@ -479,23 +479,26 @@ with one and two pulses and either domain selected. A capture passes when no
 ``scan_clk`` edge reaches either domain between the fall and the rise of
 ``scan_en``, the selected domain gets exactly its pulses, one period apart,
 the stopped domain no edge, and no high or low phase is shorter than the
-functional clock's at the same point. The table below gives the RTL runs of
-the controllers with the ``scan_en`` gate on the scan leg.
+functional clock's at the same point. The table below gives the shortest
+phases of two-pulse captures.
 
 .. table:: Clock controller simulation
 
-   =========  ==========  ======  =======================  =======================
-   Run        Captures    Misses  fab_clk high / low (ps)  clu_clk high / low (ps)
-   =========  ==========  ======  =======================  =======================
-   RTL        3 x 12,960  0       500 / 500                500 / 500
-   =========  ==========  ======  =======================  =======================
+   =========  ==========  ======  ==========================  ==========================
+   Run        Captures    Misses  fab_clk high / low (ps)     clu_clk high / low (ps)
+   =========  ==========  ======  ==========================  ==========================
+   RTL        3 x 12,960  0       500 / 500                   500 / 500
+   SS         12,960      0       505 / 495 (flop 518 / 482)  506 / 494 (flop 515 / 485)
+   FF         12,960      0       501 / 499 (flop 508 / 492)  501 / 499 (flop 504 / 496)
+   =========  ==========  ======  ==========================  ==========================
 
 The three RTL runs put 0, 250 and 500 ps of delay on the cluster
 controller's ``scan_clk`` input, covering the shift balance that is sized
-after the tree. The first capture pulse comes at most 24.0 ns after
-``scan_en`` falls, and the first full shift pulse at most 32.5 ns after it
-rises. No layout with the gated scan leg exists yet, so the netlist runs at
-SS and FF have not been made for it.
+after the tree (53.2 ps in run K). The flop figures are the functional
+clock's own at a flop of each tree. No ``scan_clk`` pulse reaches either
+domain between the fall and the rise of ``scan_en`` in any run. The first
+capture pulse comes at most 24.1 ns after ``scan_en`` falls (SS), and the
+first full shift pulse at most 33.4 ns after it rises.
 
 6.2 Capture-mode clocks
 -----------------------
@@ -509,8 +512,8 @@ controllers' own 18 flops are the only exceptions, each on its port clock.
    =========  ===========  ======  ==========  ===========
    Domain     Controller   Flops   Macro pins  Clock gates
    =========  ===========  ======  ==========  ===========
-   fab_clk    u_occ_fab    16,687  15          192
-   clu_clk    u_occ_clu    2,547   3           144
+   fab_clk    u_occ_fab    16,687  15          291
+   clu_clk    u_occ_clu    2,703   3           192
    =========  ===========  ======  ==========  ===========
 
 6.3 Static IR drop at FF
@@ -519,7 +522,7 @@ controllers' own 18 flops are the only exceptions, each on its port clock.
 The drop at FF (0.77 V) is computed with the activity of the workload run
 on the RTL, set on the netlist's flops, ports and named nets and propagated
 by the timer, and with the macro powers of section 5. The timer leaves
-1.0% of the nets at zero, the macros' read data among them. The table below gives the
+0.9% of the nets at zero, the macros' read data among them. The table below gives the
 worst drop of each rail, against the limit of section 5.
 
 .. table:: Static IR drop at FF

@@ -110,7 +110,8 @@ routing and ECO stages were not run.
 5. Not done
 ===========
 
-No layout of the repaired RTL has been routed or signed off. The controller
-netlist runs at SS and FF and the capture-mode clock report need such a
-layout. The doorbell bound for an L3 that holds doorbells is judged only by
+No layout of the repaired RTL had been routed or signed off when this
+record was written. The controller netlist runs at SS and FF and the
+capture-mode clock report need such a layout. Run K of the repaired-layout
+record of 2026-12-28 is that layout. The doorbell bound for an L3 that holds doorbells is judged only by
 the unit bench, whose cases give at most 43 doorbells of wait.

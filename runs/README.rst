@@ -89,6 +89,11 @@ DRC do not apply before routing.
    2026-12-28  weak-drivers (launch)   routed      +0.1       0.00      +5.1 (all)   --        0      sign-off slack only
    2026-12-28  rtl-repairs (first)     placement   -57.7      -13.63    -12.2 (FF)   --        --     doorbell turn search
    2026-12-28  rtl-repairs             placement   -20.9      -0.19     -9.2 (FF)    --        --     18,092 (134,111)
+   2026-12-28  repaired (K)            clock tree  -6.7       -0.01     +14.8 (FF)   --        --     fab 52.1 ps skew
+   2026-12-28  repaired (K)            global rt.  +0.4       0.00      +5.7 (FF)    0         --     fab 62.3 ps skew
+   2026-12-28  repaired (K)            routed      -77.3      -2.14     -7.3 (FF)    --        0      --
+   2026-12-28  repaired (K, final)     routed      -8.3       -0.05     +5.1 (FF)    --        0      +148 ECO cells
+   2026-12-28  repaired (K, sign.)     routed      -7.9       -0.04     +5.1 (all)   --        0      18,935 um2, 127.5 mW
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -166,8 +171,15 @@ electrical checks on the latter's final layout.
 The rtl-repairs rows are placement stages of the repaired RTL from an empty
 build folder, the first at commit ``ee500a4`` and the second at ``f59021c``.
 
+The repaired rows are run K, the first layout of the repaired RTL
+(``2026-12-28-repaired-layout.rst``): the tree stage on placement
+parasitics after the repair in every mode, the end of the global-route
+stage, the routed database at the start of the ECO, the final layout on the
+flow's extraction (``repaired-layout.png``) and the sign-off of that
+layout.
+
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
 and the check ``record`` of later runs compares against it. The present one
-comes from the recording run on run H's final layout (section 6.4 of
-``2026-12-27-release-run.rst``).
+comes from the recording run on run K's final layout (section 5 of
+``2026-12-28-repaired-layout.rst``).

@@ -8,63 +8,49 @@ in the cluster clock domain, with per-mailbox doorbells. It is one flat block,
 `dryas_msf`, on ASAP7 at 1.0 GHz, with three clocks (`fab_clk`, `clu_clk`,
 `scan_clk`) and three modes (func, shift, capture).
 
-![Routed layout](runs/final.png)
+![Routed layout](runs/repaired-layout.png)
 
 ## Targets and results
 
 The block is not signed off. The table gives each target of the block
 owner's requirements against the latest measurement and the run that made
-it. The layout figures come from run H of `runs/2026-12-27-release-run.rst`:
-one `make signoff` from an empty build folder at commit `c5ab333`, on the
-frozen RTL and outline, which reached the final GDS in 21,737 s (6 h 2 min).
-Its sign-off command stopped at once, since `--record` and `--release`
-cannot be given in one run; on the same build folder, at commit `7e664e1`
-with the same flow, constraints and RTL, `make signoff
-SIGNOFF_ARGS=--record` then ran the sign-off to its verdict in 2 h 42 min
-(section 6.4): SIGNOFF FAIL, with setup, clock-pin slew and slew at FF
-open and IR failing only through a pending row that it no longer needed.
-
-The RTL was repaired after run J (`runs/2026-12-28-rtl-repairs.rst`,
-commits `8c7858b` to `f59021c`): doorbells are loaded in the handshake
-cycle and mailboxes passed over take turns, `scan_en` closes each clock
-controller's scan leg so that no `scan_clk` edge reaches a domain in
-capture, and each reset synchronizer takes the assertion on a clock edge.
-No layout of the repaired RTL has been routed, so every layout figure below
-is of the RTL before the repairs, and the RTL figures (bench, coverage,
-mutants, cells) are of the repaired RTL.
-
-Run J of `runs/2026-12-28-weak-drivers.rst` is the latest layout: the flow
-of commit `0a99ff0` from run I's clock trees, with buffers beside weak
-drivers of long nets and later capture clocks in each ECO round. Its final
-layout reads -2.8 ps of setup on the flow's extraction and passes every
-own check; no `make signoff` has run on it. A sign-off run on its first
-ECO round (a side run with a copied configuration) failed only setup
-(-17.6 ps, equal to the flow's check), clock-pin slew (2 pins) and the
-record of the copied name. Where the table names run J, its figures
-replace run H's.
+it. The layout figures come from run K of
+`runs/2026-12-28-repaired-layout.rst`, the first layout of the repaired RTL
+(`runs/2026-12-28-rtl-repairs.rst`: doorbells loaded in the handshake
+cycle and passed-over mailboxes taking turns, `scan_en` closing each clock
+controller's scan leg, each reset synchronizer taking the assertion on a
+clock edge). `make signoff SIGNOFF_ARGS=--record` at commit `c7f2db7`
+took synthesis, placement and the tree stage from a build folder whose
+stamps matched, and routed, repaired and streamed the layout in 3 h 34 min.
+Its sign-off, run by hand on that build folder at commit `3ccd89e`, gave
+SIGNOFF FAIL: setup (-7.9 ps) and clock-pin slew open, and the gate-level
+bench's `test_mode` run failing on the stitched netlist through a fault of
+the testbench, which commit `689ecba` mends (gate-level bench 24 of 24 on
+the same layout, in a sign-off run of the bench alone). Every other check
+passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -2.8 ps at SS in func and capture, 8 endpoints, TNS -9.0 ps, on the flow's extraction of run J's final layout (no sign-off); -17.6 ps in the sign-off of run J's first ECO round; +0.1 ps in every mode after a fourth ECO round with an earlier launch clock (side trial), where the sign-off's slack check passes (+0.07 ps setup, +5.1 ps hold); run H's sign-off -23.2 ps | `runs/2026-12-28-weak-drivers.rst`, `runs/2026-12-27-release-run.rst` |
-| Hold | 0 at every corner | met in every mode at SS, TT and FF, +3.7 ps at worst (sign-off of run J's first ECO round); +5.1 ps at FF on run J's final layout (flow's extraction) | `runs/2026-12-28-weak-drivers.rst` |
-| Function of the final netlist | equal to the RTL | equal: on run H's final netlist the sign-off's equivalence with the synthesized netlist, its gate-level bench (44 runs) and its comparison with the RTL pass in all their own items (each failed only through run G's pending row, since removed) | `runs/2026-12-27-release-run.rst` |
+| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -7.9 ps at SS in func and capture, 11 endpoints, TNS -43.5 ps (sign-off of run K); -8.3 ps on the flow's extraction; run J: -2.8 ps on the flow's extraction and +0.07 ps in a side trial; run H's sign-off -23.2 ps | `runs/2026-12-28-repaired-layout.rst`, `runs/2026-12-28-weak-drivers.rst` |
+| Hold | 0 at every corner | met in every mode at SS, TT and FF, +5.1 ps at worst (sign-off of run K) | `runs/2026-12-28-repaired-layout.rst` |
+| Function of the final netlist | equal to the RTL | equivalence with the synthesized netlist and comparison with the RTL pass on run K; gate-level bench 23 of 24 in its sign-off (`test_mode` on the final netlist, a testbench fault) and 24 of 24 with the mended testbench | `runs/2026-12-28-repaired-layout.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines, port p's line k in the bank of mailbox 4k + p at one offset | bench run `test=workload` |
-| Insertion delay, port to flop | 350 ps at SS | fab_clk 342.1 ps and clu_clk 268.3 ps max on run J's final layout (own CLOCKS check) | `runs/2026-12-28-weak-drivers.rst` |
-| Skew per domain | 80 ps | fab_clk 78.2 ps at SS and 68.2 ps at FF, clu_clk 37.7 ps at SS and 23.8 ps at FF, on run J's final layout (own CLOCKS check) | `runs/2026-12-28-weak-drivers.rst` |
-| Clock-pin slew | 60 ps at TT | 2 of 19,252 clock pins over, worst 64.6 ps (sign-off clocks check of run J's first ECO round); run H: 44 pins, 76.4 ps | `runs/2026-12-28-weak-drivers.rst` |
-| Signal slew | 0.32 ns at FF | none over (sign-off electrical check of run J's first ECO round); run H: 9 pins, worst 0.330 ns | `runs/2026-12-28-weak-drivers.rst` |
-| Power on the workload | none set | 126.4 mW at SS (sign-off power check on run H's final layout) | `runs/2026-12-27-release-run.rst` |
-| Utilization over the L | 53% | 52.8% on run J's final layout (own TARGETS check) | `runs/2026-12-28-weak-drivers.rst` |
-| Static IR drop per rail | 3% | at SS 1.97% VDD and 1.93% VSS (sign-off ir check of run J's first ECO round), at FF 1.31% VDD and 1.29% VSS on run J's final layout (own IR_FF check) | `runs/2026-12-28-weak-drivers.rst` |
-| SLVT share | 32% of cells | 8.74% of cells on run J's final layout (own SLVT check) | `runs/2026-12-28-weak-drivers.rst` |
-| Cells | about 50,000 | 128,525 synthesized from the repaired RTL; run H (RTL before the repairs): 126,708 synthesized, 146,204 with taps after the tree and its repair | `runs/2026-12-28-rtl-repairs.rst`, `runs/2026-12-27-release-run.rst` |
-| Coverage, lines and branches | 90% | 100% and 100% on the repaired RTL (sign-off coverage check) | `runs/2026-12-28-rtl-repairs.rst` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 on the repaired RTL (sign-off mutants check passes); the survivor changes only the free delivery order of a bank | `runs/2026-12-28-rtl-repairs.rst` |
-| Global route overflow | 0 | 0 on run H's first global route | `runs/2026-12-27-release-run.rst` |
-| Detailed routing | no violation | 0 after 24 passes (4,811 s, 26.8 GB on 8 threads), and 0 after each of the three ECO routes; sign-off DRC passes | `runs/2026-12-27-release-run.rst` |
-| Hand-off views | read back by their consumers | LEF, GDS, constraints and all seven timing models pass, worst arc 0.81 ps from the flat layout (run H) | `runs/2026-12-27-release-run.rst` |
+| Insertion delay, port to flop | 350 ps at SS | fab_clk 344.9 ps and clu_clk 257.9 ps max on run K's final layout (own CLOCKS check) | `runs/2026-12-28-repaired-layout.rst` |
+| Skew per domain | 80 ps | fab_clk 67.1 ps at SS and 61.9 ps at FF, clu_clk 32.0 ps at SS and 25.9 ps at FF, on run K's final layout (own CLOCKS check) | `runs/2026-12-28-repaired-layout.rst` |
+| Clock-pin slew | 60 ps at TT | 14 of 19,408 clock pins over, all behind one clock gate, worst 84.5 ps (sign-off of run K); run J's first ECO round: 2 pins, 64.6 ps | `runs/2026-12-28-repaired-layout.rst` |
+| Signal slew | 0.32 ns at FF | none over, worst 0.319 ns (sign-off of run K) | `runs/2026-12-28-repaired-layout.rst` |
+| Power on the workload | none set | 127.5 mW at SS (sign-off power check of run K) | `runs/2026-12-28-repaired-layout.rst` |
+| Utilization over the L | 53% | 53.4% on run K's final layout (own TARGETS check) | `runs/2026-12-28-repaired-layout.rst` |
+| Static IR drop per rail | 3% | at SS 1.98% VDD and 1.93% VSS (sign-off of run K), at FF 1.31% VDD and 1.29% VSS (own IR_FF check) | `runs/2026-12-28-repaired-layout.rst` |
+| SLVT share | 32% of cells | 9.80% of cells on run K's final layout (own SLVT check) | `runs/2026-12-28-repaired-layout.rst` |
+| Cells | about 50,000 | 128,525 synthesized from the repaired RTL, 18,935 um2 of cells on run K's final layout (sign-off) | `runs/2026-12-28-repaired-layout.rst` |
+| Coverage, lines and branches | 90% | 100% and 100% (sign-off of run K) | `runs/2026-12-28-repaired-layout.rst` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (sign-off of run K, and again with the mended testbench); the survivor changes only the free delivery order of a bank | `runs/2026-12-28-repaired-layout.rst` |
+| Global route overflow | 0 | 0 on run K's global route | `runs/2026-12-28-repaired-layout.rst` |
+| Detailed routing | no violation | 0 (3,517 s, 26.8 GB on 8 threads), and 0 after each of the three ECO routes; sign-off DRC passes (run K) | `runs/2026-12-28-repaired-layout.rst` |
+| Hand-off views | read back by their consumers | LEF, GDS, constraints and all seven timing models pass, worst arc 0.71 ps from the flat layout (run K) | `runs/2026-12-28-repaired-layout.rst` |
 
 ## Release
 
@@ -116,32 +102,28 @@ layout, GDS and hand-off views whose read-back passes, run from an empty
 build folder by one `make signoff` to the final GDS, views and own checks
 (run H).
 
-Open: everything listed in `signoff/pending`, with the figures of run J
-(`runs/2026-12-28-weak-drivers.rst`).
+Open: everything listed in `signoff/pending`, with the figures of run K
+(`runs/2026-12-28-repaired-layout.rst`).
 
-- Setup: run J's final layout misses by 2.8 ps at SS in func and capture
-  on the flow's extraction (8 endpoints, TNS -9.0 ps), all launched by one
-  register, `gen_port[1].u_ing.head_line[1]_reg`, on a late leaf of
-  fab_clk. The sign-off of its first ECO round read -17.6 ps, equal to the
-  flow's check. A fourth ECO round that moved that register's clock pin to
-  an earlier leaf 7 um away met setup and hold in every mode (+0.1 ps,
-  +5.1 ps) in a side trial, and the sign-off's slack check passed on that
-  layout (+0.07 ps); the step is in the ECO stage from the commit
-  that records it, and no layout has been built by `make` with it. Run J's
-  gain came from buffers beside weak drivers of long nets (an OAI21x1
-  drove 112 um) and later capture clocks in each ECO round.
-- Clock-pin slew at TT is over 60 ps on 2 of 19,252 pins (64.6 ps worst)
-  in the sign-off of run J's first ECO round; the split of clock gates
-  above 40 um took the other 42 of run H.
-- Slew at FF passes in that sign-off, and hold is met in every mode and
-  corner (+3.7 ps). Static IR drop is 1.97% at SS and 1.31% at FF, and
-  both clock trees meet 350 ps and 80 ps at SS and FF, fab_clk's skew with
-  1.8 ps to spare (78.2 ps), since the later allowance registers set its
-  latest arrival.
-- `make signoff` from an empty build folder took 6 h 2 min to the final
-  GDS (run H) and the sign-off 1 h 53 min to 2 h 42 min more; run J's ECO
-  stage alone took 2 h 27 min. The whole chain is still more than one
-  working session.
+- Setup misses by 7.9 ps at SS in func and capture on 11 endpoints in the
+  sign-off of run K (flow's extraction -8.3 ps). The worst are port 1's
+  allowance registers behind `ing1_valid` and its 550 ps input budget, and
+  the stash port's credit count behind the FIFO address macro's read data.
+  The ECO's three rounds went from -77.3 ps to -12.4, -11.9 and -8.3 ps.
+- Clock-pin slew at TT is over 60 ps on 14 of 19,408 pins (84.5 ps worst),
+  all behind one clock gate whose 20 flops span 38 um but whose routed leaf
+  net takes 14.2 fF of wire. The tree stage splits a gate by the span of its
+  flops only.
+- The sign-off of run K failed the gate-level bench through a testbench
+  fault (test mode entered again before the last shift's scan select had
+  let go), mended at `689ecba`; no full sign-off has run with the mended
+  testbench. The testbench changes `scan_en` in the high phase of
+  `scan_clk`, where the test procedure allows changes only in the low
+  phase.
+- `make signoff` reached the final GDS in 3 h 34 min from the tree stage of
+  an earlier build folder, and the sign-off took 1 h 49 min more; from an
+  empty build folder the whole chain is more than one working session
+  (run H: 6 h 2 min to the GDS).
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
 at 1, since the timer passes no rising edge through a gate held open that
