@@ -242,15 +242,16 @@ A pattern is applied as follows:
    shift on ``scan_clk``.
 #. Set ``occ_clu_sel`` (0 for fab_clk, 1 for clu_clk) and ``occ_two_pulse``
    during shift, and hold them until the capture ends.
-#. Drop ``scan_en`` while ``scan_clk`` is low, and keep ``scan_clk``
-   running. ``scan_en`` closes the scan leg of both controllers at once, so
+#. Drop ``scan_en`` while ``scan_clk`` is low, at least 500 ps after its
+   fall and 500 ps before its rise, and keep ``scan_clk`` running. ``scan_en`` closes the scan leg of both controllers at once, so
    no further ``scan_clk`` edge reaches either domain. Each controller then
    releases its scan select on a falling ``scan_clk`` edge and takes its fast
    leg on a falling edge of its own clock, and the controller chosen by
    ``occ_clu_sel`` passes one full-period pulse of its fast clock, or two
    with ``occ_two_pulse``. The other domain receives no edge, so one capture
    clocks exactly one domain and no path between the domains is captured.
-#. Raise ``scan_en`` while ``scan_clk`` is low, after the pulses, eight
+#. Raise ``scan_en`` while ``scan_clk`` is low, at least 500 ps after its
+   fall and 500 ps before its rise, after the pulses, eight
    ``scan_clk`` cycles after it fell as the controller testbench does, and
    shift the response out.
 
@@ -262,8 +263,9 @@ specification, section 6.1). On the RTL the first capture pulse came at
 most 24.0 ns after ``scan_en`` fell, and the first full shift pulse at most
 32.5 ns after it rose. No ``scan_clk`` edge reached either domain in
 capture, every selected domain received exactly the pulses asked for, and
-the other domain none. The controllers' netlist has not yet been simulated
-with the delays of a layout that holds the gated scan leg.
+the other domain none. On the final netlist's controller cells, with the
+delays of run K's layout at SS and FF, each of the 12,960 captures passed,
+with no ``scan_clk`` edge in capture.
 
 8. Power
 ========

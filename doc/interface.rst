@@ -281,7 +281,7 @@ it wrote. An ERROR response is two cycles with
 ``ahb_hresp`` high, the first with ``ahb_hreadyout`` low. Unmapped words read
 as zero and ignore writes, and writes to read-only registers are ignored.
 
-``ahb_hreadyout`` is high while the fabric domain is in reset. A transfer
+``ahb_hreadyout`` is high from the fab_clk edge after the reset takes effect. A transfer
 started in the first cycle after ``fab_rst_n`` rises is held with wait states
 and completed normally once the slave leaves reset. A transfer whose data
 phase spans the assertion of ``fab_rst_n`` is abandoned.
@@ -338,7 +338,8 @@ after a reset ends is taken, not lost.
    =================  ==============================================================
    ``fab_rst_n``      Ingress, windows, budgets, banks and fab counters are cleared
                       and every held line is lost. ``ing<p>_ready`` is low
-                      and ``ahb_hreadyout`` is high. A line being written into the
+                      and ``ahb_hreadyout`` is high from the fab_clk edge after
+                      the reset takes effect. A line being written into the
                       crossing FIFO is finished, then the FIFO is flushed: a line
                       already started at the stash port is finished, and the
                       lines still queued are dropped. The cluster side keeps its
@@ -373,5 +374,6 @@ domain to the fast clock, and the domain chosen by ``occ_clu_sel`` receives
 one full-period pulse of its fast clock, or two when ``occ_two_pulse`` is
 high. The other fast domain receives no edge, so no path between the two
 fast domains is captured. ``scan_en`` must change only while ``scan_clk`` is
-low. In test mode the reset
+low, at least 500 ps after its fall and 500 ps before its rise. In test mode
+the reset
 synchronizers are bypassed, and each reset port acts directly.
