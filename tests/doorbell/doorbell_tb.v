@@ -273,7 +273,7 @@ module doorbell_tb;
   task automatic verdict(input string label, input string figure, input integer value,
                          input integer bound, input string where);
     begin
-      $display("%-6s %-34s %6d  bound %3d  %-4s %0s", label, figure, value, bound,
+      $display("%-6s %-34s %6d  bound %4d  %-4s %0s", label, figure, value, bound,
                value <= bound ? "PASS" : "FAIL", where);
       if (value > bound)
         errors = errors + 1;
@@ -288,7 +288,7 @@ module doorbell_tb;
         verdict(label, "worst wait, cycles", worst_cycles, BOUND,
                 $sformatf("(mailbox %0d, cycle %0d)", worst_cycles_mailbox, worst_cycles_at));
       else
-        $display("%-6s %-34s %6d  %-14s (mailbox %0d, cycle %0d)", label, "worst wait, cycles",
+        $display("%-6s %-34s %6d  %-16s (mailbox %0d, cycle %0d)", label, "worst wait, cycles",
                  worst_cycles, "not judged", worst_cycles_mailbox, worst_cycles_at);
     end
   endtask
@@ -433,6 +433,287 @@ module doorbell_tb;
     end
   endtask
 
+  // Mailboxes of a round in order
+  integer order [0:MAILBOXES-1];
+
+  // Lines go to order[0 .. backlog-1] one a cycle with db_ready low, db_ready
+  // is first sampled high hold cycles after the last of them is counted, and
+  // order[backlog] has its line counted delay cycles after that.
+  task automatic backlog_round(input integer backlog, input integer hold, input integer delay,
+                               output integer late_wait);
+    integer i;
+    integer late;
+    integer sent_at;
+    begin
+      late      = order[backlog];
+      late_wait = -1;
+
+      // Backlog under a held doorbell
+      db_ready = 1'b0;
+      for (i = 0; i < backlog; i = i + 1) begin
+        quiet;
+        send_line(order[i]);
+        step;
+      end
+      quiet;
+      repeat (hold - 1) step;
+
+      // L3 ready, then the late line
+      db_ready = 1'b1;
+      repeat (delay) step;
+      send_line(late);
+      step;
+      sent_at = cycle;
+      quiet;
+
+      // Drain
+      for (i = 0; i < 2000 && !drained(); i = i + 1) begin
+        step;
+        if (load_seen && load_mailbox == late && late_wait < 0)
+          late_wait = load_wait_cycles;
+      end
+      if (late_wait < 0) begin
+        fault("late mailbox never loaded", late);
+        late_wait = cycle - sent_at;
+      end
+      if (!drained())
+        fault("lines left unreported", -1);
+    end
+  endtask
+
+  // Late mailbox behind a backlog
+  task automatic case_backlog(input integer rounds, input integer seed, input string label);
+    integer i;
+    integer j;
+    integer swap;
+    integer round;
+    integer backlog;
+    integer hold;
+    integer delay;
+    integer late_wait;
+    integer over;
+    integer smallest_over;
+    integer worst;
+    integer worst_round;
+    integer worst_mailbox;
+    integer worst_backlog;
+    integer worst_delay;
+    begin
+      ready_always  = 1'b0;
+      over          = 0;
+      smallest_over = -1;
+      worst         = -1;
+      worst_round   = -1;
+      worst_mailbox = -1;
+      worst_backlog = -1;
+      worst_delay   = -1;
+
+      // Mailboxes 16 to 47, then mailbox 0
+      for (i = 0; i < 32; i = i + 1)
+        order[i] = 16 + i;
+      order[32] = 0;
+      backlog_round(32, 100, 1, late_wait);
+      verdict(label, "mailbox 0 wait, cycles", late_wait, BOUND, "(backlog 16 to 47)");
+
+      // Random backlogs
+      for (round = 0; round < rounds; round = round + 1) begin
+        for (i = 0; i < MAILBOXES; i = i + 1)
+          order[i] = i;
+        for (i = MAILBOXES - 1; i > 0; i = i - 1) begin
+          j        = {$random(seed)} % (i + 1);
+          swap     = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+        backlog = 16 + {$random(seed)} % 45;
+        hold    = 20 + {$random(seed)} % 81;
+        delay   = 1 + {$random(seed)} % 48;
+
+        quiet;
+        db_ready = 1'b0;
+        repeat ({$random(seed)} % 16) step;
+        backlog_round(backlog, hold, delay, late_wait);
+
+        if (late_wait > worst) begin
+          worst         = late_wait;
+          worst_round   = round;
+          worst_mailbox = order[backlog];
+          worst_backlog = backlog;
+          worst_delay   = delay;
+        end
+        if (late_wait > BOUND) begin
+          over = over + 1;
+          if (smallest_over < 0 || backlog < smallest_over)
+            smallest_over = backlog;
+        end
+      end
+
+      verdict(label, $sformatf("late mailbox wait, cycles (%0d x)", rounds), worst, BOUND,
+              $sformatf("(round %0d, mailbox %0d, backlog %0d, delay %0d)",
+                        worst_round, worst_mailbox, worst_backlog, worst_delay));
+      if (over == 0)
+        $display("%-6s %-34s %6d", label, "rounds over bound", over);
+      else
+        $display("%-6s %-34s %6d  %-16s (smallest backlog %0d)", label, "rounds over bound", over,
+                 "", smallest_over);
+      close_waits;
+      general_verdicts(label);
+    end
+  endtask
+
+  // L3 that accepts only at phase-0 visits
+  //
+  // Steady lines keep the phase-0 mailboxes pending. The L3 accepts in every
+  // round (1), in three rounds of four with the missed round moving from
+  // trial to trial (2), or once in four rounds (3). A target in another phase
+  // only ever finds the register held at its visit, and one in phase 0 meets
+  // the steady mailboxes at every accepting visit.
+  task automatic case_adversary(input integer pattern, input string label);
+    localparam DRAIN  = 0;
+    localparam OFFSET = 1;
+    localparam WAIT   = 2;
+
+    integer i;
+    integer m;
+    integer t;
+    integer trial;
+    integer trials;
+    integer target;
+    integer gap;
+    integer cycle_bound;
+    integer rounds;
+    integer state;
+    integer left;
+    integer since;
+    integer since_loads;
+    integer worst_doorbells_target;
+    integer worst_doorbells_target_at;
+    integer worst_cycles_target;
+    integer worst_cycles_target_at;
+    begin
+      ready_always = 1'b0;
+
+      // Targets
+      trials = 0;
+      case (pattern)
+        1: begin
+          gap = 16;
+          for (i = 0; i < MAILBOXES; i = i + 1) begin
+            m = i * 21 % MAILBOXES;
+            if (m % 16 != 0) begin
+              order[trials] = m;
+              trials        = trials + 1;
+            end
+          end
+        end
+        2: begin
+          gap    = 32;
+          trials = 32;
+          for (i = 0; i < trials; i = i + 1)
+            order[i] = i / 4 % 4 * 16;
+        end
+        default: begin
+          gap    = 64;
+          trials = 24;
+          for (i = 0; i < trials; i = i + 1)
+            order[i] = i % 4 * 16 + (i / 4 % 2 == 0 ? 0 : i * 5 % 15 + 1);
+        end
+      endcase
+
+      // Every doorbell loaded ahead of the target needs one accepting visit,
+      // and gap is the longest stretch between two of them.
+      cycle_bound = (BOUND + 2) * gap;
+
+      worst_doorbells_target    = 0;
+      worst_doorbells_target_at = -1;
+      worst_cycles_target       = 0;
+      worst_cycles_target_at    = -1;
+      rounds                    = 0;
+      trial                     = 0;
+      state                     = DRAIN;
+      since                     = cycle;
+      since_loads               = loads;
+
+      for (t = 0; trial < trials && t < 200000; t = t + 1) begin
+        quiet;
+        target = order[trial];
+
+        // Steady lines to phase 0
+        if (t % 4 * 16 != target)
+          send_line(t % 4 * 16);
+
+        // Target line once it has nothing left
+        if (state == DRAIN && count[target] == 0 && !(db_valid === 1'b1 && db_mailbox == target)) begin
+          state = OFFSET;
+          left  = 1 + trial * 7 % 64;
+        end
+        if (state == OFFSET) begin
+          left = left - 1;
+          if (left == 0) begin
+            quiet;
+            send_line(target);
+            state       = WAIT;
+            since       = cycle + 1;
+            since_loads = loads;
+          end
+        end
+
+        // Accepting visits
+        if (visit_phase == 4'd0)
+          rounds = rounds + 1;
+        case (pattern)
+          1:       db_ready = visit_phase == 4'd0;
+          2:       db_ready = visit_phase == 4'd0 && rounds % 4 != trial % 4;
+          default: db_ready = visit_phase == 4'd0 && rounds % 4 == 0;
+        endcase
+        step;
+
+        if (state == WAIT && load_seen && load_mailbox == target) begin
+          if (load_wait_doorbells > worst_doorbells_target) begin
+            worst_doorbells_target    = load_wait_doorbells;
+            worst_doorbells_target_at = cycle;
+          end
+          if (load_wait_cycles > worst_cycles_target) begin
+            worst_cycles_target    = load_wait_cycles;
+            worst_cycles_target_at = cycle;
+          end
+          trial = trial + 1;
+          state = DRAIN;
+          since = cycle;
+        end else if (state == WAIT &&
+                     (loads - since_loads > 4 * BOUND || cycle - since > 4 * cycle_bound)) begin
+          worst_doorbells_target    = loads - since_loads;
+          worst_doorbells_target_at = cycle;
+          worst_cycles_target       = cycle - since;
+          worst_cycles_target_at    = cycle;
+          fault($sformatf("target not loaded after %0d doorbells, %0d cycles",
+                          loads - since_loads, cycle - since), target);
+          t = 200000;
+        end else if (state == DRAIN && cycle - since > 4 * cycle_bound) begin
+          fault($sformatf("target not drained in %0d cycles", cycle - since), target);
+          t = 200000;
+        end
+      end
+      if (trial < trials)
+        fault($sformatf("only %0d of %0d trials", trial, trials), -1);
+
+      // Drain
+      quiet;
+      db_ready = 1'b1;
+      for (t = 0; t < 20000 && !drained(); t = t + 1)
+        step;
+      if (!drained())
+        fault("lines left unreported", -1);
+
+      verdict(label, $sformatf("target wait, doorbells (%0d x)", trials), worst_doorbells_target,
+              BOUND, $sformatf("(cycle %0d)", worst_doorbells_target_at));
+      verdict(label, "target wait, cycles", worst_cycles_target, cycle_bound,
+              $sformatf("(cycle %0d)", worst_cycles_target_at));
+      close_waits;
+      general_verdicts(label);
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -442,6 +723,8 @@ module doorbell_tb;
   integer       delay;
   integer       percent;
   integer       seed;
+  integer       rounds;
+  integer       pattern;
   integer       m;
 
   initial begin
@@ -453,6 +736,10 @@ module doorbell_tb;
       percent = 100;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 80;
+    if (!$value$plusargs("pattern=%d", pattern))
+      pattern = 1;
 
     for (m = 0; m < MAILBOXES; m = m + 1) begin
       threshold[m*8 +: 8] = 8'd1;
@@ -479,6 +766,12 @@ module doorbell_tb;
     end else if (name == "c") begin
       label = $sformatf("c%0d", percent);
       case_random(percent, seed, label);
+    end else if (name == "d") begin
+      label = $sformatf("d%0d", seed);
+      case_backlog(rounds, seed, label);
+    end else if (name == "e") begin
+      label = $sformatf("e%0d", pattern);
+      case_adversary(pattern, label);
     end else begin
       label = "?";
       fault($sformatf("unknown case %0s", name), -1);

@@ -52,13 +52,26 @@ runs=(
   "c50  +case=c +ready=50  +seed=11"
   "c90  +case=c +ready=90  +seed=23"
   "c100 +case=c +ready=100 +seed=37"
+  "d1   +case=d +seed=1"
+  "d2   +case=d +seed=2"
+  "e1   +case=e +pattern=1"
+  "e2   +case=e +pattern=2"
+  "e3   +case=e +pattern=3"
 )
 
-failed=0
+# Runs go side by side; one after another they take well over a minute
+pids=()
 for run in "${runs[@]}"; do
   read -r label args <<< "$run"
+  timeout 60 vvp -n "$work/doorbell.vvp" $args > "$work/$label.log" 2>&1 &
+  pids+=($!)
+done
+
+failed=0
+for i in "${!runs[@]}"; do
+  read -r label args <<< "${runs[$i]}"
   log=$work/$label.log
-  timeout 60 vvp -n "$work/doorbell.vvp" $args > "$log" 2>&1
+  wait "${pids[$i]}"
   status=$?
   grep -v -e '^RESULT' -e 'finish called' -e '^VCD' "$log"
   result=$(grep "^RESULT $label " "$log" | tail -n 1)
