@@ -185,8 +185,9 @@ It then sends each beat as it is present. The doorbell holds, for each
 mailbox, an 8-bit count, an 8-bit timer in ticks of 16 cycles, and the
 threshold and timeout written through the AHB slave. Four lanes each visit
 one mailbox a cycle, so every mailbox is visited once in 16 cycles. The
-visit is its timer tick and the only time at which it can load a doorbell,
-which shares one count-update port among the 64 mailboxes.
+visit is its timer tick and the time at which it loads a doorbell. A mailbox
+that has waited while the L3 held a doorbell is loaded instead when it has
+the turn, at the handshake that ends a hold, whatever the visit.
 
 Register write enables in the AHB slave and the doorbell are clock gates
 (ICG cells with their test enable on ``scan_en``) in place of an enable

@@ -41,9 +41,10 @@ module msf_doorbell (
   // --------------------------------------------------------------------------
 
   // Lane k visits mailbox {k, visit_phase}, so every mailbox is visited once
-  // in 16 cycles. The visit is the mailbox's timer tick and the only time it
-  // can load the doorbell. The lane with priority turns every 16 cycles, so
-  // while db_ready is high a due mailbox is served within four rounds.
+  // in 16 cycles. The visit is the mailbox's timer tick and, unless the
+  // mailbox has the turn below, the only time it can load the doorbell. The
+  // lane with priority turns every 16 cycles, so while db_ready is high a due
+  // mailbox is served within four rounds.
   reg  [1:0] priority_lane;
 
   always @(posedge clk) begin
@@ -258,30 +259,6 @@ module msf_doorbell (
   endgenerate
 
   // --------------------------------------------------------------------------
-  // Mailboxes passed over
-  // --------------------------------------------------------------------------
-
-  // A due mailbox whose visit finds the register held by the L3 is marked as
-  // waiting. The waiting mailboxes take turns in round-robin order, and while
-  // one has the turn only it can load the doorbell, at its own visit, so a
-  // slow L3 cannot keep any mailbox out. The turn is registered and lags the
-  // marks by a cycle.
-  reg  [MAILBOXES-1:0] waiting;
-  reg  [5:0]           turn_pointer;
-  reg                  turn_valid;
-  reg  [5:0]           turn_mailbox;
-
-  wire [LANES-1:0]     turn_here;
-  wire [LANES-1:0]     eligible;
-
-  generate
-    for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_turn
-      assign turn_here[lane] = turn_valid & (turn_mailbox == {lane[1:0], visit_phase});
-      assign eligible[lane]  = due[lane] & (~turn_valid | turn_here[lane]);
-    end
-  endgenerate
-
-  // --------------------------------------------------------------------------
   // Lane pick
   // --------------------------------------------------------------------------
 
@@ -295,7 +272,7 @@ module msf_doorbell (
     chosen_lane = priority_lane;
     for (step = LANES - 1; step >= 0; step = step - 1) begin
       candidate = priority_lane + step[1:0];
-      if (eligible[candidate]) begin
+      if (due[candidate]) begin
         chosen      = 1'b1;
         chosen_lane = candidate;
       end
@@ -304,10 +281,53 @@ module msf_doorbell (
 
   wire [5:0] pick_mailbox = {chosen_lane, visit_phase};
 
-  wire loaded = load & chosen;
+  // --------------------------------------------------------------------------
+  // Waiting mailboxes
+  // --------------------------------------------------------------------------
+
+  // A due mailbox is marked as waiting when its visit finds the register held
+  // by the L3, or loses the register to the turn. The marks give the turn in
+  // round-robin order. The turn takes the load that follows a held cycle,
+  // whatever the visit, so a slow L3 cannot keep a waiting mailbox out, while
+  // with db_ready high every load goes to the visit and the lane rotation
+  // bounds the wait.
+  reg  [MAILBOXES-1:0] waiting;
+  reg  [5:0]           turn_pointer;
+  reg                  turn_found_held;
+  reg  [5:0]           turn_mailbox;
+  reg                  held_before;
+
+  // The turn lags the marks by three cycles, so it is not used while it names
+  // one of the last three mailboxes loaded.
+  localparam HISTORY = 3;
+
+  reg  [HISTORY-1:0]   recent_valid;
+  reg  [6*HISTORY-1:0] recent_mailbox;
+  reg                  turn_recent;
+
+  always @* begin : recent_match
+    integer slot;
+    turn_recent = 1'b0;
+    for (slot = 0; slot < HISTORY; slot = slot + 1)
+      turn_recent = turn_recent | (recent_valid[slot] & (recent_mailbox[6*slot +: 6] == turn_mailbox));
+  end
+
+  wire       turn_ready = turn_found_held & ~turn_recent;
+  wire       turn_load  = held_before & turn_ready;
+  wire       loaded     = load & (turn_load | chosen);
+  wire [5:0] loaded_mailbox = turn_load ? turn_mailbox : pick_mailbox;
+
+  reg  [7:0] turn_count;
+
+  always @* begin : turn_count_mux
+    integer i;
+    turn_count = 8'd0;
+    for (i = 0; i < MAILBOXES; i = i + 1)
+      turn_count = turn_count | (count_bus[8*i +: 8] & {8{turn_mailbox == i}});
+  end
 
   // --------------------------------------------------------------------------
-  // Waiting marks and turn
+  // Mark updates
   // --------------------------------------------------------------------------
 
   // A visit refreshes the mark, so a mailbox that is no longer due drops out.
@@ -317,14 +337,19 @@ module msf_doorbell (
   reg  [LANES-1:0] mark_set;
   reg  [LANES-1:0] mark_clear;
   reg  [3:0]       mark_phase;
+  reg              turn_clear;
+  reg  [5:0]       turn_clear_mailbox;
 
   always @(posedge clk) begin : mark_register
     integer index;
-    mark_phase <= visit_phase;
+    reg     lane_loaded;
+    mark_phase         <= visit_phase;
+    turn_clear         <= rst_n & load & turn_load;
+    turn_clear_mailbox <= turn_mailbox;
     for (index = 0; index < LANES; index = index + 1) begin
-      mark_clear[index] <= rst_n & (~due[index] | (loaded & (chosen_lane == index[1:0])));
-      mark_set[index]   <= rst_n & due[index] & ~(loaded & (chosen_lane == index[1:0])) &
-                           (~load | (turn_valid & ~turn_here[index]));
+      lane_loaded = load & ~turn_load & chosen & (chosen_lane == index[1:0]);
+      mark_clear[index] <= rst_n & (~due[index] | lane_loaded);
+      mark_set[index]   <= rst_n & due[index] & ~lane_loaded & (~load | turn_load);
     end
   end
 
@@ -339,19 +364,22 @@ module msf_doorbell (
       else if (mark_set[index])
         waiting_next[{index[1:0], mark_phase}] = 1'b1;
     end
+    if (turn_clear)
+      waiting_next[turn_clear_mailbox] = 1'b0;
   end
 
+  // --------------------------------------------------------------------------
+  // Turn search
+  // --------------------------------------------------------------------------
+
   // The search for the first waiting mailbox at or after the pointer takes
-  // two cycles, by groups of eight and then across the groups. The turn is
-  // held off for three cycles after it is served, until the search has seen
-  // the cleared mark and the new pointer.
+  // two cycles, by groups of eight and then across the groups.
   localparam GROUPS = 8;
 
   reg  [GROUPS-1:0]   group_any;
   reg  [GROUPS-1:0]   group_any_ahead;
   reg  [3*GROUPS-1:0] group_first;
   reg  [3*GROUPS-1:0] group_first_ahead;
-  reg  [2:0]          served_recently;
 
   always @(posedge clk) begin : group_search
     integer group;
@@ -393,23 +421,26 @@ module msf_doorbell (
           turn_next = {group[2:0], group_first_ahead[3*group +: 3]};
   end
 
-  wire turn_served = loaded & turn_valid & (pick_mailbox == turn_mailbox);
-
+  // The pointer passes the turn once it has been loaded, by the turn or at
+  // its own visit.
   always @(posedge clk) begin
     if (!rst_n) begin
       waiting         <= {MAILBOXES{1'b0}};
       turn_pointer    <= 6'd0;
-      turn_valid      <= 1'b0;
+      turn_found_held <= 1'b0;
       turn_mailbox    <= 6'd0;
-      served_recently <= 3'd0;
+      held_before     <= 1'b0;
+      recent_valid    <= {HISTORY{1'b0}};
     end else begin
       waiting         <= waiting_next;
-      turn_valid      <= turn_found & ~turn_served & ~(|served_recently);
+      turn_found_held <= turn_found;
       turn_mailbox    <= turn_next;
-      served_recently <= {served_recently[1:0], turn_served};
-      if (turn_served)
+      held_before     <= ~load;
+      recent_valid    <= {recent_valid[HISTORY-2:0], loaded};
+      if (turn_found_held & turn_recent)
         turn_pointer <= turn_mailbox + 6'd1;
     end
+    recent_mailbox <= {recent_mailbox[6*(HISTORY-1)-1:0], loaded_mailbox};
   end
 
   // --------------------------------------------------------------------------
@@ -422,8 +453,11 @@ module msf_doorbell (
       db_mailbox <= 6'd0;
       db_lines   <= 8'd0;
     end else if (load) begin
-      db_valid <= chosen;
-      if (chosen) begin
+      db_valid <= turn_load | chosen;
+      if (turn_load) begin
+        db_mailbox <= turn_mailbox;
+        db_lines   <= turn_count;
+      end else if (chosen) begin
         db_mailbox <= pick_mailbox;
         db_lines   <= lane_count[8*chosen_lane +: 8];
       end
