@@ -216,11 +216,21 @@ module msf_doorbell (
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : gen_lane
+      reg  [PHASES-1:0] lane_select;
       reg  [7:0] count_seen;
       reg  [7:0] timer_seen;
       reg  [7:0] threshold_seen;
       reg  [7:0] timeout_seen;
       reg        restart_seen;
+
+      // Each lane keeps its own one-hot copy of visit_phase, so that its visit
+      // muxes start at a flop and not behind the decoder's wide fanout.
+      always @(posedge clk) begin
+        if (!rst_n)
+          lane_select <= {{(PHASES-1){1'b0}}, 1'b1};
+        else
+          lane_select <= {lane_select[PHASES-2:0], lane_select[PHASES-1]};
+      end
 
       always @* begin : visit_mux
         integer i;
@@ -230,11 +240,11 @@ module msf_doorbell (
         timeout_seen   = 8'd0;
         restart_seen   = 1'b0;
         for (i = 0; i < PHASES; i = i + 1) begin
-          count_seen     = count_seen     | (count_bus[8*(PHASES*lane+i) +: 8] & {8{phase_select[i]}});
-          timer_seen     = timer_seen     | (timer_bus[8*(PHASES*lane+i) +: 8] & {8{phase_select[i]}});
-          threshold_seen = threshold_seen | (threshold[8*(PHASES*lane+i) +: 8] & {8{phase_select[i]}});
-          timeout_seen   = timeout_seen   | (timeout[8*(PHASES*lane+i) +: 8]   & {8{phase_select[i]}});
-          restart_seen   = restart_seen   | (restart[PHASES*lane+i] & phase_select[i]);
+          count_seen     = count_seen     | (count_bus[8*(PHASES*lane+i) +: 8] & {8{lane_select[i]}});
+          timer_seen     = timer_seen     | (timer_bus[8*(PHASES*lane+i) +: 8] & {8{lane_select[i]}});
+          threshold_seen = threshold_seen | (threshold[8*(PHASES*lane+i) +: 8] & {8{lane_select[i]}});
+          timeout_seen   = timeout_seen   | (timeout[8*(PHASES*lane+i) +: 8]   & {8{lane_select[i]}});
+          restart_seen   = restart_seen   | (restart[PHASES*lane+i] & lane_select[i]);
         end
       end
 
