@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 VIEWS      := $(FLOW_BUILD)/views
-ROUTE_THREADS := 8
+ROUTE_THREADS := 10
 
 # The final stage reads the ECO stage's database, or the detailed route's
 # with FINAL_FROM=route.

@@ -152,9 +152,10 @@ proc place_gate { inst loads } {
   }
 }
 
-# A gate whose flops span more than the set distance still gave up to
-# 69 ps of slew at TT, so its flops are halved across the wider side of
-# their box and the second half gets a copy of the gate.
+# A gate whose flops span more than the set distance, shorter for a gate
+# with many flops, still gave up to 69 ps of slew at TT, so its flops are
+# halved across the wider side of their box and the second half gets a copy
+# of the gate.
 set gates {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] && ![dict exists $owner [$inst getName]] } {
@@ -178,7 +179,11 @@ foreach inst $gates {
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if { $width + $height <= [dbu $cts_gate_split_span] } {
+  set span_limit $cts_gate_split_span
+  if { [llength $loads] >= $cts_gate_split_flops } {
+    set span_limit $cts_gate_split_span_many
+  }
+  if { $width + $height <= [dbu $span_limit] } {
     place_gate $inst $loads
     continue
   }

@@ -48,6 +48,13 @@ set cts_gate_large_flops 24
 # (release-run record of 2026-12-27); 142 gates span more than 40 um.
 set cts_gate_split_span  40.0
 
+# A gate with at least this many flops is split above the shorter span. On
+# run K's final layout one gate of 20 flops spanning 38 um gave 84.5 ps of
+# slew at TT on its far flops, through 14.2 fF of routed leaf wire
+# (repaired-layout record of 2026-12-28).
+set cts_gate_split_flops     16
+set cts_gate_split_span_many 30.0
+
 # Sink clusters, and clusters of the clock gates that the tree builder
 # takes for macros
 set cts_cluster_size          30
