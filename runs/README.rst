@@ -94,6 +94,10 @@ DRC do not apply before routing.
    2026-12-28  repaired (K)            routed      -77.3      -2.14     -7.3 (FF)    --        0      --
    2026-12-28  repaired (K, final)     routed      -8.3       -0.05     +5.1 (FF)    --        0      +148 ECO cells
    2026-12-28  repaired (K, sign.)     routed      -7.9       -0.04     +5.1 (all)   --        0      18,935 um2, 127.5 mW
+   2026-12-29  doorbell-turn (first)   placement   -49.7      -6.65     -10.9 (FF)   --        --     18,125 (134,335)
+   2026-12-29  doorbell-turn (L)       placement   -70.5      -2.08     -8.1 (FF)    --        --     17,944 (132,726)
+   2026-12-29  doorbell-turn (L)       clock tree  -91.9      -2.52     +14.1 (FF)   --        --     fab 45.0 ps skew
+   2026-12-29  doorbell-turn (L)       global rt.  -139.4     -27.22    -1.4 (FF)    264       --     stopped, fab 62.7 ps skew
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -177,6 +181,11 @@ parasitics after the repair in every mode, the end of the global-route
 stage, the routed database at the start of the ECO, the final layout on the
 flow's extraction (``repaired-layout.png``) and the sign-off of that
 layout.
+
+The doorbell-turn rows are the layout of the doorbell mend from an empty
+build folder (``2026-12-29-doorbell-turn.rst``): the first placement, before
+each lane took its own one-hot phase, and run L, stopped at the end of its
+global-route stage.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),

@@ -14,7 +14,12 @@ in the cluster clock domain, with per-mailbox doorbells. It is one flat block,
 
 The block is not signed off. The table gives each target of the block
 owner's requirements against the latest measurement and the run that made
-it. The layout figures come from run K of
+it. The RTL now holds a further doorbell mend (commits `6fff4ee` and
+`9415605`, `runs/2026-12-29-doorbell-turn.rst`): a waiting mailbox takes
+the load after a held cycle, and no longer blocks the visits of other
+mailboxes. No layout of that RTL has been routed. Its run L was stopped at
+the end of the global-route stage (-139.4 ps, 264 overflow edges), so the
+layout figures below still come from run K of
 `runs/2026-12-28-repaired-layout.rst`, the first layout of the repaired RTL
 (`runs/2026-12-28-rtl-repairs.rst`: doorbells loaded in the handshake
 cycle and passed-over mailboxes taking turns, `scan_en` closing each clock
@@ -87,7 +92,9 @@ RTL freeze is declared at commit `7ab0dba`. The RTL and its testbench are
 frozen: a later change needs a reason from a report, a review or a failing
 test. Three repairs came after the freeze, each with a test that fails on
 the RTL before it (doorbell, clock controllers, reset synchronizers; record
-of 2026-12-28). The bench's test-mode run was reworked after the freeze because it did
+of 2026-12-28), and a fourth to the doorbell's waiting turn, with cases of
+the doorbell unit bench that fail before it (record of 2026-12-29). The
+bench's test-mode run was reworked after the freeze because it did
 not hold on stitched gate netlists, which gate simulation requires. The L
 outline is fixed at a 284 um box with a 156.5 um notch (box area
 80,656 um2), derived in section 5 of the specification from the measured
@@ -105,6 +112,13 @@ build folder by one `make signoff` to the final GDS, views and own checks
 Open: everything listed in `signoff/pending`, with the figures of run K
 (`runs/2026-12-28-repaired-layout.rst`).
 
+- The doorbell mend of `6fff4ee` and `9415605` has no routed layout and no
+  sign-off. Run L, its first layout, read -70.5 ps at placement, against
+  -20.9 ps for run K's placement of the previous doorbell, on paths far
+  from the doorbell (bank tag macros to port 0's `read_select`), and its
+  global route overflowed at the notch's inside corner. The cause of the
+  difference between the two placements was not found.
+
 - Setup misses by 7.9 ps at SS in func and capture on 11 endpoints in the
   sign-off of run K (flow's extraction -8.3 ps). The worst are port 1's
   allowance registers behind `ing1_valid` and its 550 ps input budget, and
@@ -112,8 +126,8 @@ Open: everything listed in `signoff/pending`, with the figures of run K
   The ECO's three rounds went from -77.3 ps to -12.4, -11.9 and -8.3 ps.
 - Clock-pin slew at TT is over 60 ps on 14 of 19,408 pins (84.5 ps worst),
   all behind one clock gate whose 20 flops span 38 um but whose routed leaf
-  net takes 14.2 fF of wire. The tree stage splits a gate by the span of its
-  flops only.
+  net takes 14.2 fF of wire. The tree stage now also splits a gate of 16 or
+  more flops above 30 um (167 gates split in run L), not yet routed.
 - The sign-off of run K failed the gate-level bench through a testbench
   fault (test mode entered again before the last shift's scan select had
   let go), mended at `689ecba`; no full sign-off has run with the mended
@@ -161,7 +175,7 @@ flop that keeps its value through the reset.
 | `make place` | Floorplan, power grid, scan-flop swap and placement |
 | `make cts` | Clock trunks and trees with wide tree nets split, scan restitch, output port buffers at their pins, shift balance, then the repair in every mode |
 | `make global_route` | Global route and setup repair on its parasitics |
-| `make route` | Guides from one full global route, then the detailed route to the router's last pass (8 threads, 27.1 GB at peak in run G of `runs/2026-12-26-empty-build.rst`) |
+| `make route` | Guides from one full global route, then the detailed route to the router's last pass (10 threads; 27.1 GB at peak on 8 threads in run G of `runs/2026-12-26-empty-build.rst`) |
 | `make eco` | Rounds of repair of func, shift and capture on parasitics extracted from the routed database, one session a mode, with the changed nets on estimates, then a detailed route of the changed nets only and timing of every mode; at most three rounds, until every mode meets setup and hold or a round does not improve on the best, whose database the stage keeps. The final stage reads its database (`FINAL_FROM=route` takes the detailed route's) |
 | `make final` | Fill, final database, SPEF and GDS; the router's DRC count and timing on extracted parasitics |
 | `make final_image` | Layout picture of the final database |
