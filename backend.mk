@@ -23,7 +23,7 @@ BACKEND_SETTINGS := flow/settings/cts.tcl flow/settings/route.tcl
 
 cts_inputs   := $(FLOW_BUILD)/place.odb $(COMMON) flow/settings/place.tcl flow/settings/cts.tcl \
                 flow/cts.tcl flow/clock_trunk.tcl flow/report_clocks.tcl flow/settings/test.tcl flow/scan_restitch.tcl \
-                flow/shift_balance.tcl flow/port_skew.tcl flow/clock_skew.tcl flow/repair_modes.tcl flow/backend_common.tcl $(wildcard constraints/*.sdc)
+                flow/shift_balance.tcl flow/port_skew.tcl flow/clock_skew.tcl flow/eco_drive.tcl flow/repair_modes.tcl flow/backend_common.tcl $(wildcard constraints/*.sdc)
 global_route_inputs := $(FLOW_BUILD)/cts.odb $(COMMON) flow/settings/place.tcl $(BACKEND_SETTINGS) \
                 flow/global_route.tcl flow/backend_common.tcl flow/regions.tcl flow/settings/regions.tcl \
                 flow/report_clocks.tcl

@@ -621,6 +621,16 @@ estimate_parasitics -placement
 repair_design_held
 estimate_parasitics -placement
 
+# Buffers beside weak drivers of long nets on failing paths (eco_drive.tcl).
+# repair_timing neither sizes up the largest cell of a kind nor buffers near
+# its driver, so such nets stay as placed.
+source $flow_dir/eco_drive.tcl
+buffer_weak_drivers $cts_drive_cell $cts_drive_max_strength $cts_drive_min_length \
+  $cts_drive_endpoints {estimate_parasitics -placement} $report_dir/cts_drive.txt drive_tree
+puts [exec grep -E {^(Before|After)} $report_dir/cts_drive.txt]
+detailed_placement
+estimate_parasitics -placement
+
 # Registers that capture input ports take a later clock where their setup
 # from the port misses (port_skew.tcl)
 source $flow_dir/port_skew.tcl

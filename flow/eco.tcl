@@ -215,7 +215,8 @@ if { $step eq "repair" } {
     # Buffers beside weak drivers of long nets on failing paths
     # (eco_drive.tcl)
     buffer_weak_drivers $eco_drive_cell $eco_drive_max_strength $eco_drive_min_length \
-      $eco_drive_endpoints $build_dir/eco_nets_routed.txt $report_dir/eco_drive_$round.txt $round
+      $eco_drive_endpoints [list estimate_changed_nets $build_dir/eco_nets_routed.txt] \
+      $report_dir/eco_drive_$round.txt eco_drive_$round
     puts [exec grep -E {^(Before|After)} $report_dir/eco_drive_$round.txt]
     # Later capture clocks for the registers that still miss setup
     # (eco_skew.tcl), ahead of the repair, which then sees them

@@ -15,12 +15,12 @@
 # drive strength max_drive or less and whose farthest load lies min_length
 # um or more from it (Manhattan distance between cell origins) takes a
 # buffer beside its driver, which then drives every load. The driver's own
-# slack is read before the buffer, on the routed extraction, and after it,
-# on Steiner estimates of the changed nets; a buffer that leaves the driver
-# worse is taken out again. The procedure edits the repair session's
-# database ahead of repair_timing, and its cells take the ECO prefix
-# (eco_drive_*), so that the route step finds them as added cells. Returns
-# the number of buffers kept.
+# slack is read before the buffer and after it, once the command given as
+# estimate has estimated the changed nets; a buffer that leaves the driver
+# worse is taken out again. The procedure edits the session's database
+# ahead of repair_timing. Its cells and nets are named from the prefix: in
+# the ECO it is the ECO prefix (eco_drive_ROUND), so that the route step
+# finds them as added cells. Returns the number of buffers kept.
 
 # The drive strength in an ASAP7 cell name: x1, x2, x4f, or xp33 for 0.33.
 # Returns an empty string for a name without one.
@@ -50,7 +50,7 @@ proc drive_remove_buffer { inst } {
   odb::dbNet_destroy $output
 }
 
-proc buffer_weak_drivers { cell max_drive min_length max_endpoints nets_file report_file round } {
+proc buffer_weak_drivers { cell max_drive min_length max_endpoints estimate report_file prefix } {
   set block [ord::get_db_block]
   set report [open $report_file w]
   puts $report [format "Before: setup slow %.1f ps (TNS %.1f), hold fast %.1f ps" \
@@ -122,16 +122,16 @@ proc buffer_weak_drivers { cell max_drive min_length max_endpoints nets_file rep
       continue
     }
     incr index
-    set buffer eco_drive_${round}_${index}_
+    set buffer ${prefix}_${index}_
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-      -buffer_name $buffer -net_name eco_drive_net_${round}_${index}_
+      -buffer_name $buffer -net_name ${prefix}_net_${index}_
     set driver [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput]
     if { $driver eq "NULL" || ![string match $buffer* [[$driver getInst] getName]] } {
       error "buffer_weak_drivers: no buffer named $buffer drives [get_full_name [lindex $loads 0]]"
     }
     lappend inserted [list {*}$candidate [[$driver getInst] getName] [llength $loads]]
   }
-  uplevel #0 [list estimate_changed_nets $nets_file]
+  uplevel #0 $estimate
 
   # A buffer that leaves its driver's slack worse goes
   set kept 0
@@ -153,7 +153,7 @@ proc buffer_weak_drivers { cell max_drive min_length max_endpoints nets_file rep
                     $before $after $buffer $verdict]
   }
   if { $removed > 0 } {
-    uplevel #0 [list estimate_changed_nets $nets_file]
+    uplevel #0 $estimate
   }
   puts $report [format "After: setup slow %.1f ps (TNS %.1f), hold fast %.1f ps, %d buffers kept, %d removed" \
     [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \

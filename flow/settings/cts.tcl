@@ -70,6 +70,16 @@ set cts_split_span            45.0
 set macro_clock_pins   {clk wclk rclk}
 set cts_macro_buffer   BUFx8_ASAP7_75t_SL
 
+# Buffers beside weak drivers ahead of the repair after the tree: a net on a
+# path that misses setup at SS, driven by a cell of this drive strength or
+# less, whose farthest load lies this many um or more away. On run L's tree
+# stage five such buffers took setup from -91.9 to -49.3 ps, where an
+# AOI211x1 drove 15.4 fF over 82 um (doorbell-turn record of 2026-12-29).
+set cts_drive_cell          BUFx6f_ASAP7_75t_SL
+set cts_drive_max_strength  2
+set cts_drive_min_length    50.0
+set cts_drive_endpoints     1000
+
 # Repair after the tree
 set hold_margin        15.0
 set hold_buffer_pct    20
