@@ -97,16 +97,55 @@ detailed route should start only without overflow and near timing. The
 placement's density picture is ``doorbell-turn-place.png`` (written by
 ``flow/image.tcl``).
 
-3. Left open
+3. Run M
+========
+
+A side trial on run L's tree-stage database put ``buffer_weak_drivers``
+ahead of any repair. Five buffers, beside the OAI21x1 and the AOI211x1
+above among others, took setup from -91.9 ps (TNS -2.52 ns) to -49.3 ps
+(TNS -0.97 ns), and -52.8 ps once legalized. Commit ``30358dc`` runs the
+step in the tree stage after ``repair_design`` and before the port-skew
+step and ``repair_timing``, with the ECO's limits. Run M is ``make signoff
+SIGNOFF_ARGS=--record`` at that commit, from run L's placement, whose
+stamps matched.
+
+.. table:: Run M by stage
+
+   ================================  ========  =========  =========  ===========  ========
+   Stage                             Time (s)  WNS (ps)   TNS (ns)   Hold (ps)    Overflow
+   ================================  ========  =========  =========  ===========  ========
+   cts                               2,785     -19.2      -0.60      -16.3 (FF)   --
+   repair_modes                      846       -13.8      -0.22      +12.8 (FF)   --
+   global_route, first route         --        -149.8     -18.00     -0.4 (FF)    280
+   global_route, end of stage        2,674     -125.0     -10.33     -2.0 (FF)    see text
+   ================================  ========  =========  =========  ===========  ========
+
+The tree stage kept 60 buffers beside weak drivers. Its trees are run L's
+(45.0 ps of skew on fab_clk, 28.5 ps on clu_clk). The global route
+overflowed again at the notch's inside corner, on 280 edges (130 on M6,
+112 on M7), and setup fell by 136 ps from the tree stage to the first
+route, where run K lost 47.5 ps. The stage's repair began from
+``u_stash.line_mailbox[2]``, behind the FIFO address macro, which stands
+12 um from that corner. The incremental routes after the repair again
+ended with congestion, which the router reports there without a count (so
+do run L's). At the end of the stage the worst paths run from that macro's read data to
+the stash port's credit count and line mailbox (-125.0 ps), then from port
+0's head registers to bank 5's input registers (-62.2 ps). The trees read
+54.9 ps of skew on fab_clk and 33.4 ps on clu_clk. The run was stopped
+five minutes into the detailed route, since the global route had not
+cleared its overflow.
+
+4. Left open
 ============
 
-- Run K's placement of the same flow read -20.9 ps (TNS -0.19 ns) with a
-  netlist that differs only in the doorbell. Run L's placement is worse on
-  paths far from the doorbell, with no change to the placement stages, and
-  its global route overflows at the notch corner. The cause of the
-  difference was not found.
-- Buffers beside weak drivers of long nets before the repair of the
-  placement and tree stages were not tried.
+- The global route overflows at the notch's inside corner in runs L and
+  M, on M6 and M7 where the layers are 5 to 24% used, and the clu_clk
+  paths from the FIFO macros beside the corner lose most of their slack
+  there. Run K's global route, on a placement of the previous doorbell,
+  had no overflow. The cause was not found.
+- Run K's placement read -20.9 ps (TNS -0.19 ns) with a netlist that
+  differs only in the doorbell; run L's, with the same placement stages,
+  read -70.5 ps on paths far from the doorbell.
 - The gate split of the tree stage was not routed, so clock-pin slew on it
   is not measured.
 - No layout of the mended RTL was routed, and no sign-off ran on it.

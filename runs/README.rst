@@ -98,6 +98,8 @@ DRC do not apply before routing.
    2026-12-29  doorbell-turn (L)       placement   -70.5      -2.08     -8.1 (FF)    --        --     17,944 (132,726)
    2026-12-29  doorbell-turn (L)       clock tree  -91.9      -2.52     +14.1 (FF)   --        --     fab 45.0 ps skew
    2026-12-29  doorbell-turn (L)       global rt.  -139.4     -27.22    -1.4 (FF)    264       --     stopped, fab 62.7 ps skew
+   2026-12-29  doorbell-turn (M)       clock tree  -13.8      -0.22     +12.8 (FF)   --        --     60 driver buffers
+   2026-12-29  doorbell-turn (M)       global rt.  -125.0     -10.33    -2.0 (FF)    280       --     stopped, fab 54.9 ps skew
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -184,8 +186,9 @@ layout.
 
 The doorbell-turn rows are the layout of the doorbell mend from an empty
 build folder (``2026-12-29-doorbell-turn.rst``): the first placement, before
-each lane took its own one-hot phase, and run L, stopped at the end of its
-global-route stage.
+each lane took its own one-hot phase, run L, stopped at the end of its
+global-route stage, and run M, the same placement with buffers beside weak
+drivers in the tree stage, stopped at the start of its detailed route.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),
