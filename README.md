@@ -17,9 +17,10 @@ owner's requirements against the latest measurement and the run that made
 it. The RTL now holds a further doorbell mend (commits `6fff4ee` and
 `9415605`, `runs/2026-12-29-doorbell-turn.rst`): a waiting mailbox takes
 the load after a held cycle, and no longer blocks the visits of other
-mailboxes. No layout of that RTL has been routed. Its run L was stopped at
-the end of the global-route stage (-139.4 ps, 264 overflow edges), so the
-layout figures below still come from run K of
+mailboxes. No layout of that RTL has been routed. Its runs L and M were
+stopped at the end of the global-route stage (run M: -125.0 ps, the global
+route overflowing at the notch's inside corner), so the layout figures
+below still come from run K of
 `runs/2026-12-28-repaired-layout.rst`, the first layout of the repaired RTL
 (`runs/2026-12-28-rtl-repairs.rst`: doorbells loaded in the handshake
 cycle and passed-over mailboxes taking turns, `scan_en` closing each clock
@@ -115,9 +116,12 @@ Open: everything listed in `signoff/pending`, with the figures of run K
 - The doorbell mend of `6fff4ee` and `9415605` has no routed layout and no
   sign-off. Run L, its first layout, read -70.5 ps at placement, against
   -20.9 ps for run K's placement of the previous doorbell, on paths far
-  from the doorbell (bank tag macros to port 0's `read_select`), and its
-  global route overflowed at the notch's inside corner. The cause of the
-  difference between the two placements was not found.
+  from the doorbell (bank tag macros to port 0's `read_select`). The tree
+  stage now buffers weak drivers of long nets before its repair, which
+  took run M's tree stage to -13.8 ps (run L: -91.9 ps). In both runs the
+  global route overflowed on M6 and M7 at the notch's inside corner, and
+  the clu_clk paths from the FIFO macros beside it fell to -125.0 ps. The
+  cause of the overflow was not found.
 
 - Setup misses by 7.9 ps at SS in func and capture on 11 endpoints in the
   sign-off of run K (flow's extraction -8.3 ps). The worst are port 1's
