@@ -322,19 +322,35 @@ module msf_doorbell (
       turn_recent = turn_recent | (recent_valid[slot] & (recent_mailbox[6*slot +: 6] == turn_mailbox));
   end
 
-  wire       turn_ready = turn_found_held & ~turn_recent;
+  // A mark is refreshed only at the mailbox's visit, so the turn checks that
+  // its mailbox is still pending under the settings in force before it loads.
+  reg  [7:0] turn_count;
+  reg  [7:0] turn_timer;
+  reg  [7:0] turn_threshold;
+  reg  [7:0] turn_timeout;
+
+  always @* begin : turn_mux
+    integer i;
+    turn_count     = 8'd0;
+    turn_timer     = 8'd0;
+    turn_threshold = 8'd0;
+    turn_timeout   = 8'd0;
+    for (i = 0; i < MAILBOXES; i = i + 1) begin
+      turn_count     = turn_count     | (count_bus[8*i +: 8] & {8{turn_mailbox == i}});
+      turn_timer     = turn_timer     | (timer_bus[8*i +: 8] & {8{turn_mailbox == i}});
+      turn_threshold = turn_threshold | (threshold[8*i +: 8] & {8{turn_mailbox == i}});
+      turn_timeout   = turn_timeout   | (timeout[8*i +: 8]   & {8{turn_mailbox == i}});
+    end
+  end
+
+  wire turn_by_count = (turn_threshold != 8'd0) & (turn_count >= turn_threshold);
+  wire turn_by_time  = (turn_timeout != 8'd0) & (turn_timer >= turn_timeout);
+  wire turn_pending  = (|turn_count) & (turn_by_count | turn_by_time | (&turn_count));
+
+  wire       turn_ready = turn_found_held & ~turn_recent & turn_pending;
   wire       turn_load  = held_before & turn_ready;
   wire       loaded     = load & (turn_load | chosen);
   wire [5:0] loaded_mailbox = turn_load ? turn_mailbox : pick_mailbox;
-
-  reg  [7:0] turn_count;
-
-  always @* begin : turn_count_mux
-    integer i;
-    turn_count = 8'd0;
-    for (i = 0; i < MAILBOXES; i = i + 1)
-      turn_count = turn_count | (count_bus[8*i +: 8] & {8{turn_mailbox == i}});
-  end
 
   // --------------------------------------------------------------------------
   // Mark updates
