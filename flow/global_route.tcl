@@ -29,10 +29,8 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A few hundred overflow edges were left on M6 after the first global routes
-# and did not clear in 20 more passes of 80 s each, so the overflow is kept,
-# written to the congestion report, and left to the detailed router, whose
-# DRC count then judges the result.
+# Overflow that the rip-up passes leave is kept, written to the congestion
+# report, and left to the detailed router, whose DRC count then judges it.
 pin_access
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose

@@ -14,7 +14,12 @@ set route_layer_adjustments {
   M6 0.05
   M7 0.05
 }
-set route_congestion_iterations 10
+
+# Rip-up passes of every full global route. With 10 passes the routes of
+# the mended doorbell's layout kept 280 overflow edges at the notch's inside
+# corner (run M), where the nets between the legs turn. On the same tree
+# database, 60 passes left none.
+set route_congestion_iterations 60
 
 # Layers of the clock nets above the leaves. The trees are built and
 # balanced on M6 estimates (cts_wire_layer). Routed on M5 to M7, the trunk
