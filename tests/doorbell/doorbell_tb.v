@@ -11,6 +11,9 @@ module doorbell_tb;
   localparam BOUND     = 64;
   localparam MAX_COUNT = 255;
   localparam SHOWN     = 20;
+  localparam TICK      = 16;
+  localparam EARLY     = 0;
+  localparam LATE      = 1;
 
   reg             clk               = 1'b0;
   reg             rst_n             = 1'b0;
@@ -63,10 +66,12 @@ module doorbell_tb;
   integer count         [0:MAILBOXES-1];
   integer waiting_since [0:MAILBOXES-1];
   integer waiting_loads [0:MAILBOXES-1];
+  integer counted_since [0:MAILBOXES-1];
 
   integer cycle;
   integer loads;
   integer errors;
+  integer unpending_loads;
   reg     checking;
   reg     ready_always;
 
@@ -97,11 +102,21 @@ module doorbell_tb;
     end
   endtask
 
-  function automatic pending(input integer m);
+  // A timeout of N makes a mailbox pending after 16(N-1) to 16N cycles of
+  // waiting. The wait bounds start at the late end of that span, and a
+  // doorbell is accepted from its early end.
+  function automatic pending(input integer m, input integer late);
     integer level;
+    integer limit;
+    integer ticks;
     begin
       level   = threshold[m*8 +: 8];
-      pending = count[m] != 0 && ((level != 0 && count[m] >= level) || count[m] >= MAX_COUNT);
+      limit   = timeout[m*8 +: 8];
+      ticks   = late ? limit : limit - 1;
+      pending = count[m] != 0 &&
+                ((level != 0 && count[m] >= level) ||
+                 (limit != 0 && cycle - counted_since[m] >= TICK * ticks) ||
+                 count[m] >= MAX_COUNT);
     end
   endfunction
 
@@ -112,10 +127,12 @@ module doorbell_tb;
         count[m]         = 0;
         waiting_since[m] = -1;
         waiting_loads[m] = 0;
+        counted_since[m] = -1;
       end
       cycle                   = 0;
       loads                   = 0;
       errors                  = 0;
+      unpending_loads         = 0;
       worst_cycles            = 0;
       worst_cycles_mailbox    = -1;
       worst_cycles_at         = -1;
@@ -168,6 +185,7 @@ module doorbell_tb;
             fault($sformatf("accepted doorbell reports %0d lines, count %0d", held_lines, count[m]), m);
           else
             count[m] = count[m] - held_lines;
+          counted_since[m] = count[m] != 0 ? cycle : -1;
         end
 
         // Load
@@ -179,6 +197,11 @@ module doorbell_tb;
             fault("doorbell for an empty mailbox", m);
           else if (db_lines != count[m])
             fault($sformatf("doorbell loaded with %0d lines, count %0d", db_lines, count[m]), m);
+          if (count[m] != 0 && !pending(m, EARLY)) begin
+            unpending_loads = unpending_loads + 1;
+            fault($sformatf("doorbell for a mailbox not pending (count %0d, threshold %0d, timeout %0d, waited %0d)",
+                            count[m], threshold[m*8 +: 8], timeout[m*8 +: 8], cycle - counted_since[m]), m);
+          end
 
           wait_cycles    = 0;
           wait_doorbells = 0;
@@ -210,17 +233,22 @@ module doorbell_tb;
 
         // Line counted
         if (held_line === 1'b1) begin
-          m        = held_line_mailbox;
+          m = held_line_mailbox;
+          if (count[m] == 0)
+            counted_since[m] = cycle;
           count[m] = count[m] + 1;
           if (count[m] > MAX_COUNT)
             fault("count above 255", m);
         end
 
-        // A mailbox with its doorbell out waits again from the handshake
+        // A mailbox with its doorbell out waits again from the handshake,
+        // and one that a setting takes out of pending stops waiting.
         for (m = 0; m < MAILBOXES; m = m + 1)
-          if (waiting_since[m] < 0 && pending(m) && !(db_valid === 1'b1 && db_mailbox == m)) begin
+          if (waiting_since[m] < 0 && pending(m, LATE) && !(db_valid === 1'b1 && db_mailbox == m)) begin
             waiting_since[m] = cycle;
             waiting_loads[m] = loads;
+          end else if (waiting_since[m] >= 0 && !pending(m, LATE)) begin
+            waiting_since[m] = -1;
           end
       end
     end
@@ -243,6 +271,13 @@ module doorbell_tb;
     begin
       line_done         = 1'b0;
       line_done_mailbox = 6'd0;
+    end
+  endtask
+
+  task automatic configure(input integer mailbox, input integer level, input integer limit);
+    begin
+      threshold[mailbox*8 +: 8] = level;
+      timeout[mailbox*8 +: 8]   = limit;
     end
   endtask
 
@@ -714,6 +749,133 @@ module doorbell_tb;
     end
   endtask
 
+  // Setting changed under a waiting mark
+  //
+  // Mailbox 31 holds the register with db_ready low while mailbox 1 is
+  // visited pending, so mailbox 1 is marked as waiting. In trial k a setting
+  // of mailbox 1 is changed at visit phase k so that it is no longer pending,
+  // and db_ready rises 10 cycles later. Variant 1 raises the threshold from 1
+  // to 5, and mailbox 1 is pending again once more lines bring it to 5.
+  // Variant 2 sets the threshold to 0, then fills the mailbox to 255 lines, or
+  // in odd trials sets a timeout of 2 to 0 and then writes it back. Variant 3
+  // raises a timeout of 2 to 8, which mailbox 1 reaches by waiting.
+  task automatic case_settings(input integer variant, input string label);
+    localparam HOLDER = 31;
+    localparam TARGET = 1;
+    localparam TRIALS = 16;
+    localparam LIMIT  = 8 * TICK + MAX_COUNT;
+
+    integer t;
+    integer trial;
+    integer by_time;
+    integer goal;
+    integer rewrite;
+    integer recovered;
+    integer target_wait;
+    integer early_before;
+    integer worst;
+    integer worst_trial;
+    begin
+      ready_always = 1'b0;
+      worst        = -1;
+      worst_trial  = -1;
+
+      for (trial = 0; trial < TRIALS; trial = trial + 1) begin
+        by_time = variant == 3 || (variant == 2 && trial % 2 == 1);
+        if (by_time)
+          configure(TARGET, 0, 2);
+        else
+          configure(TARGET, 1, 0);
+
+        // Holder loaded and held
+        quiet;
+        db_ready = 1'b0;
+        send_line(HOLDER);
+        step;
+        quiet;
+        for (t = 0; t < 4 * TICK && !(db_valid === 1'b1 && db_mailbox == HOLDER); t = t + 1)
+          step;
+        if (!(db_valid === 1'b1 && db_mailbox == HOLDER))
+          fault("holder not loaded", HOLDER);
+
+        // Target visited pending while the register is held
+        send_line(TARGET);
+        step;
+        quiet;
+        for (t = 0; t < 4 * TICK && !pending(TARGET, LATE); t = t + 1)
+          step;
+        if (!pending(TARGET, LATE))
+          fault("target not pending", TARGET);
+        repeat (TICK) step;
+
+        // Setting changed at visit phase k
+        while (visit_phase != trial % TICK)
+          step;
+        case (variant)
+          1:       configure(TARGET, 5, 0);
+          2:       configure(TARGET, 0, 0);
+          default: configure(TARGET, 0, 8);
+        endcase
+        repeat (10) step;
+
+        // Holder accepted
+        early_before = unpending_loads;
+        db_ready     = 1'b1;
+        step;
+
+        // Target pending again
+        goal        = variant == 1 ? 5 : (variant == 2 && !by_time ? MAX_COUNT : 0);
+        rewrite     = variant == 2 && by_time;
+        recovered   = 0;
+        target_wait = 0;
+        for (t = 0; t < LIMIT && !recovered &&
+                    (count[TARGET] < goal || rewrite || count[TARGET] != 0 ||
+                     (db_valid === 1'b1 && db_mailbox == TARGET)); t = t + 1) begin
+          quiet;
+          if (count[TARGET] < goal)
+            send_line(TARGET);
+          if (rewrite) begin
+            configure(TARGET, 0, 2);
+            rewrite = 0;
+          end
+          step;
+          if (load_seen && load_mailbox == TARGET) begin
+            recovered   = 1;
+            target_wait = load_wait_cycles;
+          end else if (waiting_since[TARGET] >= 0 && cycle - waiting_since[TARGET] > BOUND) begin
+            target_wait = cycle - waiting_since[TARGET];
+            fault($sformatf("not loaded %0d cycles after becoming pending", target_wait), TARGET);
+            t = LIMIT;
+          end
+        end
+        if (!recovered && target_wait <= BOUND) begin
+          if (count[TARGET] != 0)
+            fault($sformatf("%0d lines not loaded in %0d cycles", count[TARGET], LIMIT), TARGET);
+          else if (unpending_loads == early_before)
+            fault("never loaded again", TARGET);
+        end
+        if (target_wait > worst) begin
+          worst       = target_wait;
+          worst_trial = trial;
+        end
+
+        // Drain
+        quiet;
+        configure(TARGET, 1, 0);
+        for (t = 0; t < 1000 && !drained(); t = t + 1)
+          step;
+        if (!drained())
+          fault("lines left unreported", -1);
+      end
+
+      verdict(label, $sformatf("doorbells not pending (%0d x)", TRIALS), unpending_loads, 0, "");
+      verdict(label, "mailbox 1 wait once pending, cycles", worst, BOUND,
+              $sformatf("(trial %0d)", worst_trial));
+      close_waits;
+      general_verdicts(label);
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -725,6 +887,7 @@ module doorbell_tb;
   integer       seed;
   integer       rounds;
   integer       pattern;
+  integer       variant;
   integer       m;
 
   initial begin
@@ -740,6 +903,8 @@ module doorbell_tb;
       rounds = 80;
     if (!$value$plusargs("pattern=%d", pattern))
       pattern = 1;
+    if (!$value$plusargs("variant=%d", variant))
+      variant = 1;
 
     for (m = 0; m < MAILBOXES; m = m + 1) begin
       threshold[m*8 +: 8] = 8'd1;
@@ -772,6 +937,12 @@ module doorbell_tb;
     end else if (name == "e") begin
       label = $sformatf("e%0d", pattern);
       case_adversary(pattern, label);
+    end else if (name == "f") begin
+      label = $sformatf("f%0d", variant);
+      if (variant >= 1 && variant <= 3)
+        case_settings(variant, label);
+      else
+        fault($sformatf("unknown variant %0d", variant), -1);
     end else begin
       label = "?";
       fault($sformatf("unknown case %0s", name), -1);

@@ -57,13 +57,16 @@ runs=(
   "e1   +case=e +pattern=1"
   "e2   +case=e +pattern=2"
   "e3   +case=e +pattern=3"
+  "f1   +case=f +variant=1"
+  "f2   +case=f +variant=2"
+  "f3   +case=f +variant=3"
 )
 
 # Runs go side by side; one after another they take well over a minute
 pids=()
 for run in "${runs[@]}"; do
   read -r label args <<< "$run"
-  timeout 60 vvp -n "$work/doorbell.vvp" $args > "$work/$label.log" 2>&1 &
+  timeout 300 vvp -n "$work/doorbell.vvp" $args > "$work/$label.log" 2>&1 &
   pids+=($!)
 done
 
