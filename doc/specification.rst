@@ -187,7 +187,8 @@ threshold and timeout written through the AHB slave. Four lanes each visit
 one mailbox a cycle, so every mailbox is visited once in 16 cycles. The
 visit is its timer tick and the time at which it loads a doorbell. A mailbox
 that has waited while the L3 held a doorbell is loaded instead when it has
-the turn, at the handshake that ends a hold, whatever the visit.
+the turn, at the handshake that ends a hold, whatever the visit, if it is
+still pending under the threshold and timeout in force at that edge.
 
 Register write enables in the AHB slave and the doorbell are clock gates
 (ICG cells with their test enable on ``scan_en``) in place of an enable
