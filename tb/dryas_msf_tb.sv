@@ -686,6 +686,8 @@ module dryas_msf_tb;
   bit [5:0]    directed_mailbox;
   bit [19:0]   directed_offset;
   real         line_counted [64];
+  bit          order_watch = 1'b0;
+  bit [33:0]   order_seen [$];
 
   initial begin
     for (int i = 0; i < 4; i++)
@@ -749,6 +751,8 @@ module dryas_msf_tb;
     if (trace)
       $display("%0.3f ns: stash line 0x%09h, data %0h", stash_line_start, stash_line_addr, stash_line_data);
     stash_last_line_time = now;
+    if (order_watch)
+      order_seen.push_back(stash_line_addr);
     if (model.directed.exists(stash_line_addr)) begin
       directed_seen[stash_line_addr].push_back(stash_line_data);
       if (model.window_match(stash_line_addr, directed_mailbox, directed_offset)) begin
@@ -1601,6 +1605,9 @@ module dryas_msf_tb;
       wait_delivered(3000, "complete line");
     end
 
+    // round-robin over the complete slots of bank 0
+    slot_order();
+
     // timeout drops, with T written in the first cycle after a fab reset so
     // that the tick count starts from zero
     fab_reset_cycle(1'b0, 40, 0, 1'b1);
@@ -1803,6 +1810,124 @@ module dryas_msf_tb;
         fail($sformatf("drop at lookup, %0d cycles: line not delivered with %0d drops", k, drops));
       end
     end
+  endtask
+
+  // Offset of a line of the mailbox in the given bank
+  function automatic int bank_offset(int mailbox, int bank, int layer);
+    return ((bank - mailbox) % num_banks + num_banks) % num_banks + num_banks * layer;
+  endfunction
+
+  function automatic bit same_order(int first [$], int second [$]);
+    if (first.size() != second.size())
+      return 1'b0;
+    foreach (first[i])
+      if (first[i] != second[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string slot_list(int slots [$]);
+    string text = "";
+    foreach (slots[i])
+      text = {text, $sformatf(" %0d", slots[i])};
+    return text;
+  endfunction
+
+  // Search direction of the bank's slot order: 0 until a round has shown
+  // it, then 1 upwards or -1 downwards
+  int slot_direction = 0;
+
+  // Lines in the given slots of bank 0 complete behind a crossing FIFO
+  // filled from the other banks, then leave once credits return. They must
+  // leave in round-robin order of slot from last_slot, the slot of the last
+  // bank 0 line to leave. The direction of the search is not specified, so
+  // either is taken, but every round must keep to the one seen first.
+  task automatic slot_round(int slots [$], int layer, ref int last_slot);
+    int outstanding;
+    int slot_of [bit [33:0]];
+    int upward [$];
+    int downward [$];
+    int seen [$];
+    int direction;
+
+    // FIFO filled from banks 1 and up
+    l3_hold = 1'b1;
+    l3_return_after = 1 << 30;
+    wait_clu(l3_delay + 4);
+    outstanding = credits_given - lines_started;
+    for (int k = 0; k < outstanding + 24; k++) begin
+      int bank = 1 + k % (num_banks - 1);
+      int mailbox = k / (num_banks - 1);
+      send_full(k % 4, mailbox, bank_offset(mailbox, bank, layer));
+    end
+    wait_ports(1000, "slot order");
+    wait_fab(100);
+
+    // bank 0 lines, highest slot first
+    order_seen.delete();
+    order_watch = 1'b1;
+    for (int k = slots.size() - 1; k >= 0; k--) begin
+      bit [33:0] addr = window_line(slots[k], bank_offset(slots[k], 0, layer));
+      slot_of[addr] = slots[k];
+      send(full_line(k % 4, addr));
+    end
+    wait_ports(400, "slot order");
+    wait_fab(60);
+    foreach (order_seen[i])
+      if (slot_of.exists(order_seen[i]))
+        seen.push_back(slot_of[order_seen[i]]);
+    if (seen.size() > 0)
+      fail($sformatf("bench: slot order: %0d lines of bank 0 left while credits were held", seen.size()));
+
+    // credits back
+    l3_hold = 1'b0;
+    for (int k = 0; k < l3_pool; k++)
+      credit_due.push_back(clu_cycle);
+    wait_delivered(3000, "slot order");
+    order_watch = 1'b0;
+    seen.delete();
+    foreach (order_seen[i])
+      if (slot_of.exists(order_seen[i]))
+        seen.push_back(slot_of[order_seen[i]]);
+
+    // round-robin order from last_slot
+    upward = slots;
+    upward.sort();
+    for (int k = 0; k < slots.size(); k++) begin
+      if (upward[0] > last_slot)
+        break;
+      upward.push_back(upward.pop_front());
+    end
+    for (int k = upward.size() - 1; k >= 0; k--)
+      downward.push_back(upward[k]);
+
+    direction = 0;
+    if (same_order(seen, upward) && slot_direction != -1)
+      direction = 1;
+    else if (same_order(seen, downward) && slot_direction != 1)
+      direction = -1;
+    $display("slot order of bank 0 from slot %0d:%s", last_slot, slot_list(seen));
+    if (direction == 0)
+      fail($sformatf("bank 0 lines left in slot order%s after slot %0d, round-robin gives%s or%s",
+                     slot_list(seen), last_slot, slot_list(upward), slot_list(downward)));
+    else if (slot_direction == 0)
+      slot_direction = direction;
+    if (seen.size() > 0)
+      last_slot = seen[seen.size() - 1];
+  endtask
+
+  // A lone line in slot 21 is the last pick of bank 0 before the rounds.
+  // Each round holds slots just above the last pick, further up and below
+  // it, so that a search from any slot but the next one, as with one bit of
+  // that slot inverted or a slot skipped, gives another order.
+  task automatic slot_order();
+    int last_slot = 21;
+    int first [$] = '{22, 23, 25, 30, 40, 2, 9};
+    int second [$] = '{8, 10, 11, 13, 33, 60};
+    send_full(0, last_slot, bank_offset(last_slot, 0, 2));
+    wait_delivered(400, "slot order");
+    slot_round(first, 3, last_slot);
+    slot_round(second, 4, last_slot);
   endtask
 
   // ==========================================================================
