@@ -100,6 +100,10 @@ DRC do not apply before routing.
    2026-12-29  doorbell-turn (L)       global rt.  -139.4     -27.22    -1.4 (FF)    264       --     stopped, fab 62.7 ps skew
    2026-12-29  doorbell-turn (M)       clock tree  -13.8      -0.22     +12.8 (FF)   --        --     60 driver buffers
    2026-12-29  doorbell-turn (M)       global rt.  -125.0     -10.33    -2.0 (FF)    280       --     stopped, fab 54.9 ps skew
+   2026-12-29  turn-settings (N)       placement   -68.4      -8.68     -11.8 (FF)   --        --     18,136 (134,729)
+   2026-12-29  turn-settings (N)       clock tree  -28.8      -0.86     +15.0 (FF)   --        --     fab 76.6 ps skew
+   2026-12-29  turn-settings (N)       global rt.  -15.8      -0.41     -58.5 (FF)   0         --     fab 143.9 ps skew
+   2026-12-29  turn-settings (N)       routed      -138.4     -11.79    -40.7 (FF)   --        0      23 passes
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -189,6 +193,14 @@ build folder (``2026-12-29-doorbell-turn.rst``): the first placement, before
 each lane took its own one-hot phase, run L, stopped at the end of its
 global-route stage, and run M, the same placement with buffers beside weak
 drivers in the tree stage, stopped at the start of its detailed route.
+
+The turn-settings rows are run N (``2026-12-29-turn-settings.rst``), the
+layout of the doorbell turn that checks its mailbox's settings, from
+synthesis with 60 rip-up passes in every full global route: placement, the
+tree stage after its repair in every mode (with the tree's fab_clk skew
+after the port-skew step), the end of the global-route stage (with the
+skew of its first route) and the routed database on the ECO stage's
+extraction. ``turn-settings-route.png`` shows its detailed route.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),

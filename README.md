@@ -14,13 +14,16 @@ in the cluster clock domain, with per-mailbox doorbells. It is one flat block,
 
 The block is not signed off. The table gives each target of the block
 owner's requirements against the latest measurement and the run that made
-it. The RTL now holds a further doorbell mend (commits `6fff4ee` and
-`9415605`, `runs/2026-12-29-doorbell-turn.rst`): a waiting mailbox takes
-the load after a held cycle, and no longer blocks the visits of other
-mailboxes. No layout of that RTL has been routed. Its runs L and M were
-stopped at the end of the global-route stage (run M: -125.0 ps, the global
-route overflowing at the notch's inside corner), so the layout figures
-below still come from run K of
+it. The RTL now holds two further doorbell mends (commits `6fff4ee` and
+`9415605`, `runs/2026-12-29-doorbell-turn.rst`: a waiting mailbox takes the
+load after a held cycle and no longer blocks the visits of other mailboxes;
+commit `ce8d7db`, `runs/2026-12-29-turn-settings.rst`: the turn loads its
+mailbox only while it is pending under the threshold and timeout in force).
+Run N, the first layout of that RTL, is described in the second record:
+its global route had no overflow, its detailed route none of the router's
+violations, and the first ECO round left -28.4 ps. Its ECO stage, final
+stage and sign-off have not run to an end, so the
+layout figures below still come from run K of
 `runs/2026-12-28-repaired-layout.rst`, the first layout of the repaired RTL
 (`runs/2026-12-28-rtl-repairs.rst`: doorbells loaded in the handshake
 cycle and passed-over mailboxes taking turns, `scan_en` closing each clock
@@ -53,8 +56,8 @@ passed.
 | SLVT share | 32% of cells | 9.80% of cells on run K's final layout (own SLVT check) | `runs/2026-12-28-repaired-layout.rst` |
 | Cells | about 50,000 | 128,525 synthesized from the repaired RTL, 18,935 um2 of cells on run K's final layout (sign-off) | `runs/2026-12-28-repaired-layout.rst` |
 | Coverage, lines and branches | 90% | 100% and 100% (sign-off of run K) | `runs/2026-12-28-repaired-layout.rst` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (sign-off of run K, and again with the mended testbench); the survivor changes only the free delivery order of a bank | `runs/2026-12-28-repaired-layout.rst` |
-| Global route overflow | 0 | 0 on run K's global route | `runs/2026-12-28-repaired-layout.rst` |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (side run of the function checks on commit `2886a2a` with the slot-order check of the testbench); 29 of 30 in the sign-off of run K | `runs/2026-12-29-turn-settings.rst` |
+| Global route overflow | 0 | 0 on run N's global route (60 rip-up passes; runs L and M: 264 and 280 with 10) | `runs/2026-12-29-turn-settings.rst` |
 | Detailed routing | no violation | 0 (3,517 s, 26.8 GB on 8 threads), and 0 after each of the three ECO routes; sign-off DRC passes (run K) | `runs/2026-12-28-repaired-layout.rst` |
 | Hand-off views | read back by their consumers | LEF, GDS, constraints and all seven timing models pass, worst arc 0.71 ps from the flat layout (run K) | `runs/2026-12-28-repaired-layout.rst` |
 
@@ -93,8 +96,8 @@ RTL freeze is declared at commit `7ab0dba`. The RTL and its testbench are
 frozen: a later change needs a reason from a report, a review or a failing
 test. Three repairs came after the freeze, each with a test that fails on
 the RTL before it (doorbell, clock controllers, reset synchronizers; record
-of 2026-12-28), and a fourth to the doorbell's waiting turn, with cases of
-the doorbell unit bench that fail before it (record of 2026-12-29). The
+of 2026-12-28), and two to the doorbell's waiting turn, with cases of
+the doorbell unit bench that fail before them (records of 2026-12-29). The
 bench's test-mode run was reworked after the freeze because it did
 not hold on stitched gate netlists, which gate simulation requires. The L
 outline is fixed at a 284 um box with a 156.5 um notch (box area
@@ -113,15 +116,14 @@ build folder by one `make signoff` to the final GDS, views and own checks
 Open: everything listed in `signoff/pending`, with the figures of run K
 (`runs/2026-12-28-repaired-layout.rst`).
 
-- The doorbell mend of `6fff4ee` and `9415605` has no routed layout and no
-  sign-off. Run L, its first layout, read -70.5 ps at placement, against
-  -20.9 ps for run K's placement of the previous doorbell, on paths far
-  from the doorbell (bank tag macros to port 0's `read_select`). The tree
-  stage now buffers weak drivers of long nets before its repair, which
-  took run M's tree stage to -13.8 ps (run L: -91.9 ps). In both runs the
-  global route overflowed on M6 and M7 at the notch's inside corner, and
-  the clu_clk paths from the FIFO macros beside it fell to -125.0 ps. The
-  cause of the overflow was not found.
+- The doorbell mends of `6fff4ee`, `9415605` and `ce8d7db` have no signed-off
+  layout. Run N (`make signoff SIGNOFF_ARGS=--record THREADS=8` at commit
+  `7a0abe6`) routed with no violations and read -138.4 ps on extraction,
+  and its first ECO round -28.4 ps in func and capture and -17.5 ps of
+  hold in shift. Its last ECO rounds, final stage and sign-off did not
+  run to an end. On its first global route two fab_clk trunk and tap nets
+  took a longer way than the tree stage estimated, and the latest fab_clk
+  arrival rose to 427.1 ps there.
 
 - Setup misses by 7.9 ps at SS in func and capture on 11 endpoints in the
   sign-off of run K (flow's extraction -8.3 ps). The worst are port 1's
