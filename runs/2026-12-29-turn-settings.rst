@@ -174,3 +174,8 @@ and skew.
   meets the 350 ps insertion delay and the 80 ps skew is not known.
 - The doorbell turn's settings check is on a path at -4.9 ps at placement
   (ideal clocks). It was not among the worst paths after the tree stage.
+- A marked mailbox that is no longer pending stays the turn until its next
+  visit clears its mark, up to about 19 cycles. It blocks no load, but the
+  other marked mailboxes wait that much longer under a slow L3. No case of
+  the doorbell unit bench measures this.
+- The slot-order check of the testbench covers bank 0 only.
