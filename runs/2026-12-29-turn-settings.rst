@@ -137,6 +137,7 @@ func read:
    routed, extracted               -138.4     -11.79     -40.7 (FF)   0
    after the func repair, round 1  +0.5       0.00       -39.1 (FF)   493
    round 1 routed and extracted    -28.4      -0.31      -17.5 (FF)   520
+   round 2 routed and extracted    -17.8      -0.27      -9.8 (FF)    551
    ==============================  =========  =========  ===========  =========
 
 The second row is on the extraction with the changed nets on estimates,
@@ -145,7 +146,10 @@ The third is the round's check of every mode after the route of the
 1,464 changed nets (0 DRC and antenna violations), with setup in func and
 capture at SS and hold in shift at FF. Its worst setup paths run from the
 AHB slave's address register to ``ahb_hrdata`` (-28.4 ps) and through
-port 3's match pipeline into ``mr_bank`` (-22.1 ps).
+port 3's match pipeline into ``mr_bank`` (-22.1 ps). Round 2 routed
+136 nets again (0 DRC and antenna violations), and its worst paths run
+from bank 4's tag macro to port 0's ``read_select`` (-17.8 ps) and port 1's
+``ing_ready`` (-15.7 ps).
 The worst routed paths were port 3's match pipeline into ``mr_bank``
 (-138.4 ps), port 1's into ``stage1_group_hit`` and port 3's head
 registers into bank 3's input registers (-103.8 ps). The routed layout
@@ -164,7 +168,7 @@ and skew.
 6. Left open
 ============
 
-- Run N's ECO stage was in its second round when this record was written.
+- Run N's ECO stage was in its third round when this record was written.
   Its remaining rounds, the final stage, the hand-off views and the
   sign-off of run N have not run to an end here, so setup, hold,
   clock-pin slew, insertion delay and skew on its final layout are not

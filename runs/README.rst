@@ -104,6 +104,7 @@ DRC do not apply before routing.
    2026-12-29  turn-settings (N)       clock tree  -28.8      -0.86     +15.0 (FF)   --        --     fab 76.6 ps skew
    2026-12-29  turn-settings (N)       global rt.  -15.8      -0.41     -58.5 (FF)   0         --     fab 143.9 ps skew
    2026-12-29  turn-settings (N)       routed      -138.4     -11.79    -40.7 (FF)   --        0      23 passes
+   2026-12-29  turn-settings (N, ECO)  routed      -17.8      -0.27     -9.8 (FF)    --        0      +551 ECO cells
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -200,7 +201,8 @@ synthesis with 60 rip-up passes in every full global route: placement, the
 tree stage after its repair in every mode (with the tree's fab_clk skew
 after the port-skew step), the end of the global-route stage (with the
 skew of its first route) and the routed database on the ECO stage's
-extraction. ``turn-settings-route.png`` shows its detailed route.
+extraction, and the check of its second ECO round (ECO row). ``turn-settings-route.png``
+shows its detailed route.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),

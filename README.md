@@ -21,7 +21,7 @@ commit `ce8d7db`, `runs/2026-12-29-turn-settings.rst`: the turn loads its
 mailbox only while it is pending under the threshold and timeout in force).
 Run N, the first layout of that RTL, is described in the second record:
 its global route had no overflow, its detailed route none of the router's
-violations, and the first ECO round left -28.4 ps. Its ECO stage, final
+violations, and the second ECO round left -17.8 ps. Its ECO stage, final
 stage and sign-off have not run to an end, so the
 layout figures below still come from run K of
 `runs/2026-12-28-repaired-layout.rst`, the first layout of the repaired RTL
@@ -119,8 +119,8 @@ Open: everything listed in `signoff/pending`, with the figures of run K
 - The doorbell mends of `6fff4ee`, `9415605` and `ce8d7db` have no signed-off
   layout. Run N (`make signoff SIGNOFF_ARGS=--record THREADS=8` at commit
   `7a0abe6`) routed with no violations and read -138.4 ps on extraction,
-  and its first ECO round -28.4 ps in func and capture and -17.5 ps of
-  hold in shift. Its last ECO rounds, final stage and sign-off did not
+  and its second ECO round -17.8 ps in func and capture and -9.8 ps of
+  hold in shift. Its last ECO round, final stage and sign-off did not
   run to an end. On its first global route two fab_clk trunk and tap nets
   took a longer way than the tree stage estimated, and the latest fab_clk
   arrival rose to 427.1 ps there.
