@@ -8,7 +8,7 @@ PYTHON_EXE ?= python3
 KLAYOUT    ?= klayout
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 VIEWS      := $(FLOW_BUILD)/views
-ROUTE_THREADS := 10
+ROUTE_THREADS := 14
 
 # The final stage reads the ECO stage's database, or the detailed route's
 # with FINAL_FROM=route.
@@ -79,7 +79,8 @@ $(FLOW_BUILD)/route_global.odb: $(STAMPS)/global_route.hash
 	$(call backend_stage,global_route)
 
 # Detailed routing runs on more threads than the other stages: it is the
-# longest stage. Its result depends on the thread count, which is pinned.
+# longest stage, and the ECO routes again. Their result depends on the thread
+# count, which is pinned, at 14 of the machine's 15 cores.
 $(FLOW_BUILD)/route.odb: $(STAMPS)/route.hash
 	$(call backend_stage,route,$(ROUTE_THREADS))
 

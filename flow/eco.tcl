@@ -15,6 +15,7 @@ source $flow_dir/eco_drive.tcl
 source $flow_dir/eco_launch.tcl
 
 set summary $report_dir/eco_modes.txt
+set slew_summary $report_dir/eco_slew_check.txt
 
 # ==============================================================================
 # Sequence of sessions
@@ -31,10 +32,15 @@ set summary $report_dir/eco_modes.txt
 # (hub-route record of 2026-12-26). Each round therefore starts from the
 # routed and extracted result of the one before, for at most eco_rounds
 # rounds, and the stage ends early once every mode meets setup and hold.
+# Each check also counts the pins over Liberty's slew limit; where the kept
+# round leaves any, a last round repairs slew alone.
 if { ![info exists ::env(FLOW_ECO_STEP)] } {
   set handle [open $summary w]
   puts $handle [format "%-7s %-8s %-6s %10s %12s %10s %12s %10s" Pass Mode Corner \
     "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "ECO cells"]
+  close $handle
+  set handle [open $slew_summary w]
+  puts $handle [format "%-7s %-8s %8s" Round Mode "Over"]
   close $handle
 
   proc session { step round {mode ""} {log ""} } {
@@ -49,13 +55,8 @@ if { ![info exists ::env(FLOW_ECO_STEP)] } {
     }
   }
 
-  set best_round 0
-  for {set round 1} {$round <= $eco_rounds} {incr round} {
-    session extract $round
-    foreach mode $repair_modes {
-      session repair $round $mode
-    }
-
+  proc route_round { round } {
+    global build_dir report_dir eco_route_attempts
     # A detailed route on a routed block can stop on a pin with no access
     # point left (DRT-1231), on a net that was not touched. The nets of the
     # cells it names lose their wires too, and the route is run again.
@@ -85,12 +86,11 @@ if { ![info exists ::env(FLOW_ECO_STEP)] } {
       puts $handle [join $pins "\n"]
       close $handle
     }
+  }
 
-    foreach mode $repair_modes {
-      session check $round $mode
-    }
-
-    # Every mode and corner of this round's check, setup and hold
+  # Setup and hold slack of every mode and corner in a round's check
+  proc check_figures { round } {
+    global summary corner_names repair_modes
     set worst {}
     set handle [open $summary]
     foreach line [split [read $handle] "\n"] {
@@ -102,6 +102,39 @@ if { ![info exists ::env(FLOW_ECO_STEP)] } {
     if { [llength $worst] != 2 * [llength $corner_names] * [llength $repair_modes] } {
       error "ECO round $round: the summary holds [llength $worst] check figures"
     }
+    return $worst
+  }
+
+  # Pins over the slew limit in a round's check, the most of any mode
+  proc slew_over { round } {
+    global slew_summary
+    set most -1
+    set handle [open $slew_summary]
+    foreach line [split [read $handle] "\n"] {
+      if { [lindex $line 0] eq $round } {
+        set most [expr {max($most, [lindex $line 2])}]
+      }
+    }
+    close $handle
+    if { $most < 0 } {
+      error "ECO round $round: $slew_summary holds no slew count"
+    }
+    return $most
+  }
+
+  set best_round 0
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    session extract $round
+    foreach mode $repair_modes {
+      session repair $round $mode
+    }
+
+    route_round $round
+    foreach mode $repair_modes {
+      session check $round $mode
+    }
+
+    set worst [check_figures $round]
     # A round without buffering can end worse than the one before (run G:
     # -20.1 ps after the first round, -34.9 ps after the second), so the
     # best round is kept and the rounds stop at the first that does not
@@ -118,10 +151,36 @@ if { ![info exists ::env(FLOW_ECO_STEP)] } {
       break
     }
   }
+  set kept "round $best_round"
+  set kept_slew [slew_over $best_round]
+
+  # The kept round's own route can leave pins over the slew limit: its
+  # repair saw the nets that it changed on estimates only. One more round
+  # from the kept result repairs slew alone, on the routed and extracted
+  # nets, and is kept if it leaves fewer pins over the limit.
+  if { $kept_slew > 0 } {
+    file copy -force $build_dir/eco_best.odb $build_dir/eco_routed.odb
+    session extract slew
+    session repair slew [lindex $repair_modes 0]
+    route_round slew
+    foreach mode $repair_modes {
+      session check slew $mode
+    }
+    set worst [check_figures slew]
+    set slew_left [slew_over slew]
+    if { $slew_left < $kept_slew } {
+      file copy -force $build_dir/eco_routed.odb $build_dir/eco_best.odb
+      set best_worst [tcl::mathfunc::min {*}$worst]
+      set kept "the slew round after round $best_round"
+      set kept_slew $slew_left
+    }
+  }
+
   file rename -force $build_dir/eco_best.odb $build_dir/eco.odb
   set handle [open $summary a]
-  puts $handle "Kept round $best_round, worst slack [format %.1f $best_worst] ps"
+  puts $handle "Kept $kept, worst slack [format %.1f $best_worst] ps, $kept_slew pins over the slew limit"
   close $handle
+  puts [exec cat $slew_summary]
   puts [exec cat $summary]
   exit
 }
@@ -173,7 +232,7 @@ read_libraries
 # The list of cells as routed, to find the cells that the repair adds,
 # resizes or moves
 if { $step eq "extract" } {
-  set base [expr {$round == 1 ? "route" : "eco_routed"}]
+  set base [expr {$round eq "1" ? "route" : "eco_routed"}]
   read_db $build_dir/$base.odb
   set block [ord::get_db_block]
   set handle [open $build_dir/eco_cells_routed.txt w]
@@ -199,6 +258,9 @@ if { $step eq "repair" } {
   set changed_nets [estimate_changed_nets $build_dir/eco_nets_routed.txt]
   puts "ECO: $changed_nets nets changed since the route take Steiner estimates"
   mode_figures $summary before$round $mode eco_*
+  # The repair aims below Liberty's slew limit, since the nets that it
+  # changes are routed again after it (eco_slew_target in the settings)
+  set_max_transition $eco_slew_target [current_design]
 
   # Nets that earlier modes changed have no wires and no extracted
   # parasitics. The incremental global route gives them estimates from their
@@ -208,7 +270,11 @@ if { $step eq "repair" } {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental -allow_congestion
-  if { $mode eq [lindex $repair_modes 0] } {
+  if { $round eq "slew" } {
+    repair_design_held
+    split_slew_nets $eco_slew_cell $eco_slew_rounds $build_dir/eco_nets_routed.txt \
+      $report_dir/eco_slew_$round.rpt
+  } elseif { $mode eq [lindex $repair_modes 0] } {
     repair_design_held
     split_slew_nets $eco_slew_cell $eco_slew_rounds $build_dir/eco_nets_routed.txt \
       $report_dir/eco_slew_$round.rpt
@@ -234,11 +300,13 @@ if { $step eq "repair" } {
   # pins share two gcells), so those rounds size, swap and clone but do not
   # buffer. Guides from a fresh full global route did not help, and with
   # them the route of the changed nets found 4 million violations.
-  set buffering [expr {$round == 1 ? {} : {-skip_buffering}}]
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns_pct \
-    -max_iterations $eco_iterations -skip_last_gasp -skip_buffer_removal {*}$buffering -verbose
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_pct \
-    -max_iterations $eco_iterations -verbose
+  if { $round ne "slew" } {
+    set buffering [expr {$round eq "1" ? {} : {-skip_buffering}}]
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns_pct \
+      -max_iterations $eco_iterations -skip_last_gasp -skip_buffer_removal {*}$buffering -verbose
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_pct \
+      -max_iterations $eco_iterations -verbose
+  }
 
   # New cells take the ECO prefix, so that later sessions can count them
   foreach inst [$block getInsts] {
@@ -386,6 +454,12 @@ if { $step eq "check" } {
   read_db $build_dir/eco_routed.odb
   read_mode $mode eco
   mode_figures $summary check$round $mode eco_*
+  # Pins over Liberty's slew limit at any corner, as the sign-off judges
+  # them (slew_violators fails where its report and the timer disagree)
+  set over [llength [slew_violators $report_dir/eco_slew_check_${round}_$mode.rpt]]
+  set handle [open $slew_summary a]
+  puts $handle [format "%-7s %-8s %8d" $round $mode $over]
+  close $handle
   report_checks -path_delay max -group_path_count 10 -scenes slow -digits 1 \
     > $report_dir/eco_paths_$mode.rpt
   report_checks -path_delay min -group_path_count 10 -scenes fast -digits 1 \

@@ -34,7 +34,9 @@ proc slew_violators { file } {
 # such a net but leaves it, since its Steiner estimate of the same pins
 # breaks no limit. Each such net gives its farther half of loads, by
 # distance from the driver, to a new buffer at their centroid, for at most
-# max_rounds rounds. Returns the number of buffers.
+# max_rounds rounds. A net with one load, whose route took a longer way
+# than its estimate, takes a buffer halfway to the load. Returns the number
+# of buffers.
 proc split_slew_nets { cell max_rounds nets_file work_file } {
   set block [ord::get_db_block]
   set added 0
@@ -45,11 +47,17 @@ proc split_slew_nets { cell max_rounds nets_file work_file } {
     }
     set nets [dict create]
     foreach name $pins {
+      # A violator is a cell's pin or a port
       set pin [get_pins -quiet $name]
-      if { [llength $pin] == 0 } {
-        error "split_slew_nets: no pin $name"
+      if { [llength $pin] > 0 } {
+        set net [get_nets -of_objects $pin]
+      } else {
+        set bterm [$block findBTerm $name]
+        if { $bterm eq "NULL" } {
+          error "split_slew_nets: no pin or port $name"
+        }
+        set net [get_nets [[$bterm getNet] getName]]
       }
-      set net [get_nets -of_objects $pin]
       dict set nets [get_full_name $net] $net
     }
     dict for {name net} $nets {
@@ -66,25 +74,37 @@ proc split_slew_nets { cell max_rounds nets_file work_file } {
         lassign [$inst getLocation] x y
         lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $load]
       }
-      if { [llength $loads] < 2 } {
-        puts "split_slew_nets: $name has [llength $loads] loads, left alone"
+      if { [llength $loads] == 0 } {
+        puts "split_slew_nets: $name has no loads, left alone"
         continue
       }
-      set loads [lsort -real -decreasing -index 0 $loads]
-      set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-      set xs 0
-      set ys 0
-      set far_pins {}
-      foreach load $far {
-        lassign $load distance x y pin
-        incr xs $x
-        incr ys $y
-        lappend far_pins $pin
+      if { [llength $loads] == 1 } {
+        # A single load takes the buffer halfway along the driver's
+        # distance to it, which halves the wire that each stage drives.
+        lassign [lindex $loads 0] distance x y pin
+        set far_pins [list $pin]
+        set bx [expr {($x + $dx) / 2}]
+        set by [expr {($y + $dy) / 2}]
+        set n 1
+      } else {
+        set loads [lsort -real -decreasing -index 0 $loads]
+        set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+        set xs 0
+        set ys 0
+        set far_pins {}
+        foreach load $far {
+          lassign $load distance x y pin
+          incr xs $x
+          incr ys $y
+          lappend far_pins $pin
+        }
+        set n [llength $far]
+        set bx [expr {$xs / $n}]
+        set by [expr {$ys / $n}]
       }
-      set n [llength $far]
       incr added
       insert_buffer -buffer_cell $cell -load_pins $far_pins \
-        -location [list [micron [expr {$xs / $n}]] [micron [expr {$ys / $n}]]] \
+        -location [list [micron $bx] [micron $by]] \
         -buffer_name eco_slew_buf_$added -net_name eco_slew_net_$added
       puts [format "split_slew_nets: %s, %d of %d loads to eco_slew_buf_%d" \
         $name $n [llength $loads] $added]

@@ -25,6 +25,12 @@ set eco_rounds           3
 set eco_slew_cell        BUFx6f_ASAP7_75t_L
 set eco_slew_rounds      3
 
+# Slew target of the repair sessions (ps), below Liberty's limit of 320 ps
+# at every corner. The nets that a repair changes are routed again after
+# it, on estimates until then, and the route can take a longer way: each
+# check of the routed result counts the pins over Liberty's limit itself.
+set eco_slew_target      290.0
+
 # Later capture clocks (eco_skew.tcl): a register that misses setup at SS
 # takes a buffer ahead of its clock pin, shared by the failing registers of
 # its leaf net, within the latest arrival of its domain, its launch slack
