@@ -105,6 +105,9 @@ DRC do not apply before routing.
    2026-12-29  turn-settings (N)       global rt.  -15.8      -0.41     -58.5 (FF)   0         --     fab 143.9 ps skew
    2026-12-29  turn-settings (N)       routed      -138.4     -11.79    -40.7 (FF)   --        0      23 passes
    2026-12-29  turn-settings (N, ECO)  routed      -17.8      -0.27     -9.8 (FF)    --        0      +551 ECO cells
+   2026-12-30  slew-repair (O)         placement   -68.4      -8.68     -11.8 (FF)   --        --     as run N
+   2026-12-30  slew-repair (O)         clock tree  -28.8      -0.86     +12.8 (FF)   --        --     as run N
+   2026-12-30  slew-repair (O)         global rt.  -15.8      -0.41     -58.5 (FF)   0         --     as run N
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -203,6 +206,10 @@ after the port-skew step), the end of the global-route stage (with the
 skew of its first route) and the routed database on the ECO stage's
 extraction, and the check of its second ECO round (ECO row). ``turn-settings-route.png``
 shows its detailed route.
+
+The slew-repair rows are run O (``2026-12-30-slew-repair.rst``), the layout
+of the ECO's slew repair from an empty build folder on this machine: its
+stages up to the global route took run N's inputs and gave its figures.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),

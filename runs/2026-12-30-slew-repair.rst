@@ -1,0 +1,109 @@
+.. ==========================================================================
+.. 2026-12-30-slew-repair.rst - slew repair in the ECO and run O
+.. ==========================================================================
+
+=================================================
+2026-12-30 Slew repair in the ECO and run O
+=================================================
+
+1. Sign-off of commit 6bfec49
+=============================
+
+``make signoff`` at commit ``6bfec49`` from a clean checkout, run N's flow
+from synthesis to sign-off, failed on five items that the pending list did
+not cover:
+
+.. table:: Sign-off of commit 6bfec49, items outside the pending list
+
+   ==============================  =========================================
+   Item                            Figure
+   ==============================  =========================================
+   electrical slew/func/SS         10 pins over 0.32 ns, worst 0.3793 ns at
+                                   ``_187325_/E``, 0.3761 ns at
+                                   ``place31792/A``
+   electrical slew/shift/SS        the same 10 pins
+   electrical slew/capture/SS      the same 10 pins
+   record excepted_endpoints       21,660, recorded 21,288
+   record wire_length_um           1.5278e6, recorded 1.4796e6
+   ==============================  =========================================
+
+The 0.32 ns limit is Liberty's ``max_transition`` of 320 ps, the same in
+the SS, TT and FF libraries. ``_187325_`` is an ``OR5x1`` whose input E is
+the only load of an ``OR4x1`` (``_187324_``) in the synthesized netlist.
+``place31792`` is a buffer added by the placement's design repair.
+
+The recorded figures come from run K, a layout of the RTL before the two
+doorbell turn mends. The excepted endpoints follow the netlist, and the
+wire length the layout, so both move with the mends and are renewed by the
+next recording run of a whole layout.
+
+2. Cause and repair of the slew
+===============================
+
+The ECO stage repairs slew in the first mode session of each round:
+``repair_design`` on Steiner estimates, then ``split_slew_nets`` on the
+extracted slew of the routed nets. Before commit ``4b3c32e``:
+
+- ``split_slew_nets`` left every net of fewer than two loads alone, so a
+  net of one load whose route took a longer way than its estimate kept its
+  slew;
+- both repaired to Liberty's limit itself, while every net that a round
+  changes is routed again after the repair;
+- no session counted slew on the routed result, so the stage ended with
+  whatever the last route left, unseen until sign-off.
+
+Commit ``4b3c32e`` changes the ECO stage as follows:
+
+- a net of one load takes a ``BUFx6f`` halfway between its driver and its
+  load; a net of more loads gives its farther half to a buffer at their
+  centroid, as before;
+- a violator that is a port is found through its net (the procedure
+  stopped on ``no pin ahb_hreadyout`` in a trial at a tight limit);
+- the repair sessions set a slew target of 290 ps with
+  ``set_max_transition``, 30 ps below the limit;
+- each check session counts the pins over Liberty's limit in its mode
+  (``reports/eco_slew_check.txt``);
+- where the kept round leaves a pin over, one more round runs from it with
+  ``repair_design`` and the split alone, no timing repair, and is kept if
+  it leaves fewer pins over.
+
+Trial on this run's global placement, on placement estimates with a
+260 ps limit set for the trial: 664 pins over, 47 of them on nets of one
+load. One pass of the split added 95 buffers. The sampled pins of one-load
+nets fell from 509 to 25 ps, and from 628, 608, 566 and 642 ps to 27 to
+30 ps. ``slew_violators`` gave the timer's own count in func, shift and
+capture at a 200 ps limit (2,437, 2,438 and 2,437 pins). The sequence of
+rounds was run in ``tclsh`` with each session stubbed:
+
+- a kept round with no pin over ends the stage without a slew round;
+- a kept round with 4 pins over runs the slew round;
+- a slew round that leaves 1 pin over is kept.
+
+The slew repair on a routed layout has not run to an end yet (section 3).
+
+3. Run O
+========
+
+Run O is ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from an empty
+build folder on this machine (15 cores at 2.0 GHz), with the flow of commit
+``4b3c32e``: detailed route and the ECO's routes on 14 threads. The
+stages up to the global route take the same inputs and thread count as run
+N, and gave the same figures:
+
+.. table:: Run O, stage by stage
+
+   =============  ========  ===========  ==========  ==========  ==============================
+   Stage          Time (s)  Setup WNS    Setup TNS   Hold WNS    Other
+   =============  ========  ===========  ==========  ==========  ==============================
+   synthesis      328       --           --          --          as run N
+   floorplan      59        --           --          --
+   power grid     203       --           --          --
+   global place   1,036     --           --          --
+   placement      1,865     -68.4 ps     -8.68 ns    -11.8 ps    134,729 cells, 18,136 um2
+   tree           3,720     -37.5 ps     -2.44 ns    -20.6 ps    before repair in every mode
+   repair_modes   1,362     -28.8 ps     -0.86 ns    +12.8 ps
+   global route   3,655     -15.8 ps     -0.41 ns    -58.5 ps    first -161.3 ps; 0 overflow
+   =============  ========  ===========  ==========  ==========  ==============================
+
+Setup is at SS in func and capture, hold at FF in the worst mode. The
+stages took 1.4 to 1.8 times as long as run N's on the machine before.

@@ -21,8 +21,12 @@ commit `ce8d7db`, `runs/2026-12-29-turn-settings.rst`: the turn loads its
 mailbox only while it is pending under the threshold and timeout in force).
 Run N, the first layout of that RTL, is described in the second record:
 its global route had no overflow, its detailed route none of the router's
-violations, and the second ECO round left -17.8 ps. Its ECO stage, final
-stage and sign-off have not run to an end, so the
+violations, and the second ECO round left -17.8 ps. `make signoff` at
+commit `6bfec49` from a clean checkout, run N's flow to the end, failed
+signal slew at SS (10 pins over 0.32 ns, worst 0.3793 ns) and two recorded
+figures outside the pending list (`runs/2026-12-30-slew-repair.rst`).
+Commit `4b3c32e` mends the ECO's slew repair; run O, its layout from an
+empty build folder, has not reached the end of its ECO stage. The
 layout figures below still come from run K of
 `runs/2026-12-28-repaired-layout.rst`, the first layout of the repaired RTL
 (`runs/2026-12-28-rtl-repairs.rst`: doorbells loaded in the handshake
@@ -49,7 +53,7 @@ passed.
 | Insertion delay, port to flop | 350 ps at SS | fab_clk 344.9 ps and clu_clk 257.9 ps max on run K's final layout (own CLOCKS check) | `runs/2026-12-28-repaired-layout.rst` |
 | Skew per domain | 80 ps | fab_clk 67.1 ps at SS and 61.9 ps at FF, clu_clk 32.0 ps at SS and 25.9 ps at FF, on run K's final layout (own CLOCKS check) | `runs/2026-12-28-repaired-layout.rst` |
 | Clock-pin slew | 60 ps at TT | 14 of 19,408 clock pins over, all behind one clock gate, worst 84.5 ps (sign-off of run K); run J's first ECO round: 2 pins, 64.6 ps | `runs/2026-12-28-repaired-layout.rst` |
-| Signal slew | 0.32 ns at FF | none over, worst 0.319 ns (sign-off of run K) | `runs/2026-12-28-repaired-layout.rst` |
+| Signal slew | Liberty's 0.32 ns at SS, TT and FF | 10 pins over at SS, worst 0.3793 ns, in the sign-off of commit `6bfec49`'s layout (run N's flow from a clean checkout); none over in the sign-off of run K, worst 0.319 ns at FF; the ECO's slew repair of commit `4b3c32e` has not reached a sign-off | `runs/2026-12-30-slew-repair.rst`, `runs/2026-12-28-repaired-layout.rst` |
 | Power on the workload | none set | 127.5 mW at SS (sign-off power check of run K) | `runs/2026-12-28-repaired-layout.rst` |
 | Utilization over the L | 53% | 53.4% on run K's final layout (own TARGETS check) | `runs/2026-12-28-repaired-layout.rst` |
 | Static IR drop per rail | 3% | at SS 1.98% VDD and 1.93% VSS (sign-off of run K), at FF 1.31% VDD and 1.29% VSS (own IR_FF check) | `runs/2026-12-28-repaired-layout.rst` |
@@ -125,6 +129,15 @@ Open: everything listed in `signoff/pending`, with the figures of run K
   took a longer way than the tree stage estimated, and the latest fab_clk
   arrival rose to 427.1 ps there.
 
+- Signal slew at SS was over Liberty's 0.32 ns on 10 pins (worst 0.3793 ns
+  at an `OR5x1` input on a net of one load) in the sign-off of commit
+  `6bfec49`'s layout. The ECO now splits nets of one load, repairs to
+  290 ps, counts slew in each check and repairs slew alone where its kept
+  round leaves a pin over (commit `4b3c32e`); no layout of it has been
+  signed off. The recorded excepted endpoints and wire length (run K's)
+  differ from that layout's by 1.7% and 3.3%, and are renewed by the next
+  recording run of a whole layout.
+
 - Setup misses by 7.9 ps at SS in func and capture on 11 endpoints in the
   sign-off of run K (flow's extraction -8.3 ps). The worst are port 1's
   allowance registers behind `ing1_valid` and its 550 ps input budget, and
@@ -143,7 +156,9 @@ Open: everything listed in `signoff/pending`, with the figures of run K
 - `make signoff` reached the final GDS in 3 h 34 min from the tree stage of
   an earlier build folder, and the sign-off took 1 h 49 min more; from an
   empty build folder the whole chain is more than one working session
-  (run H: 6 h 2 min to the GDS).
+  (run H: 6 h 2 min to the GDS; run O, on a machine of 15 cores at
+  2.0 GHz: 3 h 24 min of stages from synthesis to the end of the global
+  route, 1.4 to 1.8 times run N's stage times).
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
 at 1, since the timer passes no rising edge through a gate held open that
