@@ -246,12 +246,14 @@ line was counted, or after the last doorbell was accepted if lines remained.
 Pending mailboxes are served in round-robin order. Each mailbox is examined
 once every 16 cycles, and a doorbell can be loaded at the edge that ends the
 previous one's handshake, so while ``db_ready`` is high a doorbell is loaded
-within 64 cycles after its mailbox becomes pending. A pending mailbox whose
+within 65 cycles after its mailbox becomes pending. A pending mailbox whose
 examination finds a doorbell still waiting for ``db_ready`` takes its turn
-in round-robin order among such mailboxes, so none is passed over however
-the L3 accepts. ``db_valid``,
-``db_mailbox`` and ``db_lines`` are loaded together, with ``db_lines`` equal
-to the mailbox's count before the loading edge, and stay unchanged until
+in round-robin order among such mailboxes, so that however the L3 accepts,
+at most 63 other mailboxes take their turn before it is loaded, and at most
+63 other doorbells and one more for each line counted to another mailbox
+meanwhile are loaded before its own. ``db_valid``, ``db_mailbox`` and
+``db_lines`` are loaded together, with ``db_lines`` equal to the mailbox's
+count before the loading edge, and stay unchanged until
 ``db_ready`` is high. On that cycle the reported number is taken off the
 count, and lines counted meanwhile remain for the next doorbell. A doorbell
 never reports a line before its last beat has left the stash port.
