@@ -107,3 +107,63 @@ N, and gave the same figures:
 
 Setup is at SS in func and capture, hold at FF in the worst mode. The
 stages took 1.4 to 1.8 times as long as run N's on the machine before.
+
+4. Run O to the sign-off
+========================
+
+The detailed route and the ECO ran in the following session on the same
+build folder; ``make signoff SIGNOFF_ARGS=--record THREADS=8`` at commit
+``318ccbf`` took the stamps up to the route and started again at the ECO.
+The ECO stage ran beside a CI run at low priority for its first 28 minutes.
+
+.. table:: Run O, route to final layout
+
+   =============  ========  ===========  ==========  ==========  ==============================
+   Stage          Time (s)  Setup WNS    Setup TNS   Hold WNS    Other
+   =============  ========  ===========  ==========  ==========  ==============================
+   detailed rt.   6,619     --           --          --          14 threads, 28.9 GB, 24
+                                                                 passes, 0 violations
+   ECO check 1    --        -33.4 ps     -0.85 ns    -21.8 ps    572 ECO cells
+   ECO check 2    --        -19.1 ps     -0.46 ns    -9.6 ps     622 ECO cells, kept
+   ECO check 3    --        -24.8 ps     -0.51 ns    -5.1 ps     632 ECO cells
+   ECO, in all    14,740    --           --          --          25.4 GB
+   final          523       -19.1 ps     -0.46 ns    -3.2 ps     0 DRC, 0 antenna violations
+   GDS            35        --           --          --
+   =============  ========  ===========  ==========  ==========  ==============================
+
+Setup is at SS in func and capture, hold at FF in the worst mode (shift for
+the ECO checks, func for the final layout). Each ECO check counted no pin
+over Liberty's slew limit in any mode (``eco_slew_check.txt``), so no slew
+round ran. The ECO keeps the round with the best setup slack, the second.
+
+The sign-off of run O's final layout (``signoff run`` with ``--record``,
+beside the views and the own checks):
+
+- electrical: signal slew within Liberty's 0.32 ns at SS, TT and FF on
+  every pin; the check failed only because the pending row of the slew
+  was still listed with nothing failing under it.
+- slack (open, listed): setup -19.1 ps at SS in func and capture on 55
+  endpoints (459.7 ps in all), the worst behind the FIFO address macro's
+  read data and bank 4's tag macro; hold -3.7 ps at FF in func and capture
+  (1 endpoint) and -9.1 ps in shift (2 endpoints), ``scan_in[1]`` to a
+  scan input of bank 4.
+- lock, size, design, structure, bench (17 of 17), equiv, coverage,
+  crossings, placement, gatesim (24 of 24), grid, mutants, drc, rtl, lvs,
+  power, parasitics and corners passed.
+
+The own checks on run O's final layout:
+
+- CLOCKS failed 4 items: fab_clk insertion delay 424.3 ps at SS against
+  350 ps, at ``gen_port[1].u_ing.allowance[10]_reg`` (a port capture
+  register that the port-skew step delays), and fab_clk skew 140.1 ps at
+  SS, 129.6 ps at TT and 126.4 ps at FF against 80 ps. clu_clk met both
+  (269.6 ps, 38.8 ps). Run N's first global route had already taken the
+  latest fab_clk arrival to 427.1 ps (turn-settings record of 2026-12-29).
+- OCC failed at SS on the final netlist: 2,400 of 12,960 scenarios, each
+  with a fab_clk pulse of 74 ps at the controller's output (90 ps at the
+  leaf) when ``scan_en`` falls 9,250 ps after the ``scan_clk`` rise. The
+  RTL runs and the FF run passed.
+- XPROP, SLVT, IR_FF, CAPTURE_CLOCKS, TARGETS and SCAN passed, and the
+  views' read-back passed.
+
+``slew-repair-final.png`` shows the final layout.

@@ -108,6 +108,9 @@ DRC do not apply before routing.
    2026-12-30  slew-repair (O)         placement   -68.4      -8.68     -11.8 (FF)   --        --     as run N
    2026-12-30  slew-repair (O)         clock tree  -28.8      -0.86     +12.8 (FF)   --        --     as run N
    2026-12-30  slew-repair (O)         global rt.  -15.8      -0.41     -58.5 (FF)   0         --     as run N
+   2026-12-30  slew-repair (O, ECO)    routed      -19.1      -0.46     -9.6 (FF)    --        0      +622 ECO cells
+   2026-12-30  slew-repair (O, final)  routed      -19.1      -0.46     -3.2 (FF)    --        0      0 pins over slew
+   2026-12-30  slew-repair (O, sign.)  routed      -19.1      -0.46     -9.1 (FF)    --        0      slew met; CLOCKS, OCC fail
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -209,7 +212,9 @@ shows its detailed route.
 
 The slew-repair rows are run O (``2026-12-30-slew-repair.rst``), the layout
 of the ECO's slew repair from an empty build folder on this machine: its
-stages up to the global route took run N's inputs and gave its figures.
+stages up to the global route took run N's inputs and gave its figures,
+then the check of its kept ECO round, its final layout and its sign-off
+(section 4 of the record). ``slew-repair-final.png`` shows its final layout.
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),

@@ -25,9 +25,11 @@ violations, and the second ECO round left -17.8 ps. `make signoff` at
 commit `6bfec49` from a clean checkout, run N's flow to the end, failed
 signal slew at SS (10 pins over 0.32 ns, worst 0.3793 ns) and two recorded
 figures outside the pending list (`runs/2026-12-30-slew-repair.rst`).
-Commit `4b3c32e` mends the ECO's slew repair; run O, its layout from an
-empty build folder, has not reached the end of its ECO stage. The
-layout figures below still come from run K of
+Commit `4b3c32e` mends the ECO's slew repair. Run O, its layout from an
+empty build folder, meets signal slew in its sign-off, but misses setup by
+19.1 ps and hold by 9.1 ps, and its own CLOCKS and OCC checks fail
+(`runs/2026-12-30-slew-repair.rst`, section 4). Unless a row names run O,
+the layout figures below come from run K of
 `runs/2026-12-28-repaired-layout.rst`, the first layout of the repaired RTL
 (`runs/2026-12-28-rtl-repairs.rst`: doorbells loaded in the handshake
 cycle and passed-over mailboxes taking turns, `scan_en` closing each clock
@@ -53,7 +55,7 @@ passed.
 | Insertion delay, port to flop | 350 ps at SS | fab_clk 344.9 ps and clu_clk 257.9 ps max on run K's final layout (own CLOCKS check) | `runs/2026-12-28-repaired-layout.rst` |
 | Skew per domain | 80 ps | fab_clk 67.1 ps at SS and 61.9 ps at FF, clu_clk 32.0 ps at SS and 25.9 ps at FF, on run K's final layout (own CLOCKS check) | `runs/2026-12-28-repaired-layout.rst` |
 | Clock-pin slew | 60 ps at TT | 14 of 19,408 clock pins over, all behind one clock gate, worst 84.5 ps (sign-off of run K); run J's first ECO round: 2 pins, 64.6 ps | `runs/2026-12-28-repaired-layout.rst` |
-| Signal slew | Liberty's 0.32 ns at SS, TT and FF | 10 pins over at SS, worst 0.3793 ns, in the sign-off of commit `6bfec49`'s layout (run N's flow from a clean checkout); none over in the sign-off of run K, worst 0.319 ns at FF; the ECO's slew repair of commit `4b3c32e` has not reached a sign-off | `runs/2026-12-30-slew-repair.rst`, `runs/2026-12-28-repaired-layout.rst` |
+| Signal slew | Liberty's 0.32 ns at SS, TT and FF | none over in the sign-off of run O (the ECO's slew repair of commit `4b3c32e`); 10 pins over at SS, worst 0.3793 ns, in the sign-off of commit `6bfec49`'s layout, before the repair | `runs/2026-12-30-slew-repair.rst`, `runs/2026-12-28-repaired-layout.rst` |
 | Power on the workload | none set | 127.5 mW at SS (sign-off power check of run K) | `runs/2026-12-28-repaired-layout.rst` |
 | Utilization over the L | 53% | 53.4% on run K's final layout (own TARGETS check) | `runs/2026-12-28-repaired-layout.rst` |
 | Static IR drop per rail | 3% | at SS 1.98% VDD and 1.93% VSS (sign-off of run K), at FF 1.31% VDD and 1.29% VSS (own IR_FF check) | `runs/2026-12-28-repaired-layout.rst` |
@@ -129,14 +131,17 @@ Open: everything listed in `signoff/pending`, with the figures of run K
   took a longer way than the tree stage estimated, and the latest fab_clk
   arrival rose to 427.1 ps there.
 
-- Signal slew at SS was over Liberty's 0.32 ns on 10 pins (worst 0.3793 ns
-  at an `OR5x1` input on a net of one load) in the sign-off of commit
-  `6bfec49`'s layout. The ECO now splits nets of one load, repairs to
-  290 ps, counts slew in each check and repairs slew alone where its kept
-  round leaves a pin over (commit `4b3c32e`); no layout of it has been
-  signed off. The recorded excepted endpoints and wire length (run K's)
-  differ from that layout's by 1.7% and 3.3%, and are renewed by the next
-  recording run of a whole layout.
+- Run O, the layout of the doorbell turn RTL with the ECO's slew repair
+  (`runs/2026-12-30-slew-repair.rst`, section 4), misses setup by 19.1 ps
+  at SS in func and capture on 55 endpoints (behind the FIFO address
+  macro's and bank 4's tag macro's read data) and hold by 3.7 ps in func
+  and 9.1 ps in shift at FF (`scan_in[1]` to a scan input of bank 4). Its
+  own CLOCKS check fails: fab_clk insertion delay 424.3 ps at SS against
+  350 ps, at a port capture register that the port-skew step delays, and
+  fab_clk skew 140.1 ps at SS (129.6 ps at TT, 126.4 ps at FF) against
+  80 ps. Its own OCC check fails at SS on the final netlist: 2,400 of
+  12,960 scenarios give a 74 ps fab_clk pulse when `scan_en` falls
+  9,250 ps after the `scan_clk` rise.
 
 - Setup misses by 7.9 ps at SS in func and capture on 11 endpoints in the
   sign-off of run K (flow's extraction -8.3 ps). The worst are port 1's
