@@ -166,4 +166,28 @@ The own checks on run O's final layout:
 - XPROP, SLVT, IR_FF, CAPTURE_CLOCKS, TARGETS and SCAN passed, and the
   views' read-back passed.
 
+The sign-off's clocks, ir and record items had not reported when the build
+folder, with its logs and reports, was lost. Their results, the sign-off's
+verdict and the ``runs/signoff.csv`` that ``--record`` writes are not on
+hand, so the recorded figures still come from run K, and the clock-pin
+slew figure of the pending list is run K's.
+
 ``slew-repair-final.png`` shows the final layout.
+
+5. Run P
+========
+
+Run P is the recording run: ``make signoff SIGNOFF_ARGS=--record
+THREADS=8`` from an empty build folder on a machine of the same kind
+(15 cores at 2.0 GHz), started at 14:24 UTC on 2026-12-31 at commit
+``2ac4a69``. Its flow, constraints and RTL are those of run O (commit
+``4b3c32e``), at the same thread count.
+
+.. table:: Run P, stage by stage
+
+   =============  ========  ===========  ==========  ==========  ==============================
+   Stage          Time (s)  Setup WNS    Setup TNS   Hold WNS    Other
+   =============  ========  ===========  ==========  ==========  ==============================
+   synthesis      --        --           --          --          running
+   =============  ========  ===========  ==========  ==========  ==============================
+

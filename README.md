@@ -28,7 +28,11 @@ figures outside the pending list (`runs/2026-12-30-slew-repair.rst`).
 Commit `4b3c32e` mends the ECO's slew repair. Run O, its layout from an
 empty build folder, meets signal slew in its sign-off, but misses setup by
 19.1 ps and hold by 9.1 ps, and its own CLOCKS and OCC checks fail
-(`runs/2026-12-30-slew-repair.rst`, section 4). Unless a row names run O,
+(`runs/2026-12-30-slew-repair.rst`, section 4). Its sign-off's clocks, ir
+and record items had not reported when its build folder was lost, so the
+recorded figures (`runs/signoff.csv`) still come from run K. Run P, the
+same flow from an empty build folder, is the recording run that renews
+them (section 5 of the same record). Unless a row names run O,
 the layout figures below come from run K of
 `runs/2026-12-28-repaired-layout.rst`, the first layout of the repaired RTL
 (`runs/2026-12-28-rtl-repairs.rst`: doorbells loaded in the handshake
@@ -46,14 +50,14 @@ passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -7.9 ps at SS in func and capture, 11 endpoints, TNS -43.5 ps (sign-off of run K); -8.3 ps on the flow's extraction; run J: -2.8 ps on the flow's extraction and +0.07 ps in a side trial; run H's sign-off -23.2 ps | `runs/2026-12-28-repaired-layout.rst`, `runs/2026-12-28-weak-drivers.rst` |
-| Hold | 0 at every corner | met in every mode at SS, TT and FF, +5.1 ps at worst (sign-off of run K) | `runs/2026-12-28-repaired-layout.rst` |
-| Function of the final netlist | equal to the RTL | equivalence with the synthesized netlist and comparison with the RTL pass on run K; gate-level bench 23 of 24 in its sign-off (`test_mode` on the final netlist, a testbench fault) and 24 of 24 with the mended testbench | `runs/2026-12-28-repaired-layout.rst` |
+| Clock, fab_clk and clu_clk | 1.0 GHz at SS | setup WNS -19.1 ps at SS in func and capture, 55 endpoints, TNS -459.7 ps (sign-off of run O); -19.1 ps on the flow's extraction; run K's sign-off -7.9 ps on 11 endpoints, on the RTL before the doorbell turn | `runs/2026-12-30-slew-repair.rst`, `runs/2026-12-28-repaired-layout.rst` |
+| Hold | 0 at every corner | -3.7 ps at FF in func and capture (1 endpoint) and -9.1 ps in shift (2 endpoints, `scan_in[1]` to a scan input of bank 4) in the sign-off of run O; run K: met in every mode, +5.1 ps at worst | `runs/2026-12-30-slew-repair.rst`, `runs/2026-12-28-repaired-layout.rst` |
+| Function of the final netlist | equal to the RTL | equivalence with the synthesized netlist, comparison with the RTL and the gate-level bench, 24 of 24, pass in the sign-off of run O | `runs/2026-12-30-slew-repair.rst` |
 | Throughput at the stash port | 4.0 cycles per line | 4.000 | bench run `test=workload` |
 | Latency, last ingress beat to first stash beat | 14 cycles | 13 | bench run `test=latency` |
 | Burst acceptance, four ports spread across mailboxes | no stall | ready high over 48 lines, port p's line k in the bank of mailbox 4k + p at one offset | bench run `test=workload` |
-| Insertion delay, port to flop | 350 ps at SS | fab_clk 344.9 ps and clu_clk 257.9 ps max on run K's final layout (own CLOCKS check) | `runs/2026-12-28-repaired-layout.rst` |
-| Skew per domain | 80 ps | fab_clk 67.1 ps at SS and 61.9 ps at FF, clu_clk 32.0 ps at SS and 25.9 ps at FF, on run K's final layout (own CLOCKS check) | `runs/2026-12-28-repaired-layout.rst` |
+| Insertion delay, port to flop | 350 ps at SS | fab_clk 424.3 ps at `gen_port[1].u_ing.allowance[10]_reg`, a port capture register that the port-skew step delays, and clu_clk 269.6 ps, on run O's final layout (own CLOCKS check); run K: 344.9 ps and 257.9 ps | `runs/2026-12-30-slew-repair.rst`, `runs/2026-12-28-repaired-layout.rst` |
+| Skew per domain | 80 ps | fab_clk 140.1 ps at SS, 129.6 ps at TT and 126.4 ps at FF, clu_clk 38.8 ps at worst, on run O's final layout (own CLOCKS check); run K: fab_clk 67.1 ps at SS | `runs/2026-12-30-slew-repair.rst`, `runs/2026-12-28-repaired-layout.rst` |
 | Clock-pin slew | 60 ps at TT | 14 of 19,408 clock pins over, all behind one clock gate, worst 84.5 ps (sign-off of run K); run J's first ECO round: 2 pins, 64.6 ps | `runs/2026-12-28-repaired-layout.rst` |
 | Signal slew | Liberty's 0.32 ns at SS, TT and FF | none over in the sign-off of run O (the ECO's slew repair of commit `4b3c32e`); 10 pins over at SS, worst 0.3793 ns, in the sign-off of commit `6bfec49`'s layout, before the repair | `runs/2026-12-30-slew-repair.rst`, `runs/2026-12-28-repaired-layout.rst` |
 | Power on the workload | none set | 127.5 mW at SS (sign-off power check of run K) | `runs/2026-12-28-repaired-layout.rst` |
@@ -64,8 +68,8 @@ passed.
 | Coverage, lines and branches | 90% | 100% and 100% (sign-off of run K) | `runs/2026-12-28-repaired-layout.rst` |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 (side run of the function checks on commit `2886a2a` with the slot-order check of the testbench); 29 of 30 in the sign-off of run K | `runs/2026-12-29-turn-settings.rst` |
 | Global route overflow | 0 | 0 on run N's global route (60 rip-up passes; runs L and M: 264 and 280 with 10) | `runs/2026-12-29-turn-settings.rst` |
-| Detailed routing | no violation | 0 (3,517 s, 26.8 GB on 8 threads), and 0 after each of the three ECO routes; sign-off DRC passes (run K) | `runs/2026-12-28-repaired-layout.rst` |
-| Hand-off views | read back by their consumers | LEF, GDS, constraints and all seven timing models pass, worst arc 0.71 ps from the flat layout (run K) | `runs/2026-12-28-repaired-layout.rst` |
+| Detailed routing | no violation | 0 (6,619 s, 28.9 GB on 14 threads), and 0 DRC and antenna violations on the final layout after the ECO; sign-off DRC passes (run O) | `runs/2026-12-30-slew-repair.rst` |
+| Hand-off views | read back by their consumers | read-back passes on run O's final layout; run K: LEF, GDS, constraints and all seven timing models pass, worst arc 0.71 ps from the flat layout | `runs/2026-12-30-slew-repair.rst`, `runs/2026-12-28-repaired-layout.rst` |
 
 ## Release
 
@@ -119,8 +123,8 @@ layout, GDS and hand-off views whose read-back passes, run from an empty
 build folder by one `make signoff` to the final GDS, views and own checks
 (run H).
 
-Open: everything listed in `signoff/pending`, with the figures of run K
-(`runs/2026-12-28-repaired-layout.rst`).
+Open: everything listed in `signoff/pending`, with the figures and runs
+that each row names.
 
 - The doorbell mends of `6fff4ee`, `9415605` and `ce8d7db` have no signed-off
   layout. Run N (`make signoff SIGNOFF_ARGS=--record THREADS=8` at commit
@@ -143,27 +147,22 @@ Open: everything listed in `signoff/pending`, with the figures of run K
   12,960 scenarios give a 74 ps fab_clk pulse when `scan_en` falls
   9,250 ps after the `scan_clk` rise.
 
-- Setup misses by 7.9 ps at SS in func and capture on 11 endpoints in the
-  sign-off of run K (flow's extraction -8.3 ps). The worst are port 1's
-  allowance registers behind `ing1_valid` and its 550 ps input budget, and
-  the stash port's credit count behind the FIFO address macro's read data.
-  The ECO's three rounds went from -77.3 ps to -12.4, -11.9 and -8.3 ps.
-- Clock-pin slew at TT is over 60 ps on 14 of 19,408 pins (84.5 ps worst),
-  all behind one clock gate whose 20 flops span 38 um but whose routed leaf
-  net takes 14.2 fF of wire. The tree stage now also splits a gate of 16 or
-  more flops above 30 um (167 gates split in run L), not yet routed.
-- The sign-off of run K failed the gate-level bench through a testbench
-  fault (test mode entered again before the last shift's scan select had
-  let go), mended at `689ecba`; no full sign-off has run with the mended
-  testbench. The testbench changes `scan_en` in the high phase of
-  `scan_clk`, where the test procedure allows changes only in the low
-  phase.
+- Clock-pin slew at TT is over 60 ps on 14 of 19,408 pins (84.5 ps worst)
+  in the sign-off of run K, all behind one clock gate whose 20 flops span
+  38 um but whose routed leaf net takes 14.2 fF of wire. The tree stage
+  now also splits a gate of 16 or more flops above 30 um (167 gates split
+  in run L). Run O's layout has that split, but its clock-pin slew is not
+  on hand: the sign-off's clocks item had not reported when the build
+  folder was lost.
+- The testbench changes `scan_en` in the high phase of `scan_clk`, where
+  the test procedure allows changes only in the low phase.
 - `make signoff` reached the final GDS in 3 h 34 min from the tree stage of
   an earlier build folder, and the sign-off took 1 h 49 min more; from an
   empty build folder the whole chain is more than one working session
   (run H: 6 h 2 min to the GDS; run O, on a machine of 15 cores at
-  2.0 GHz: 3 h 24 min of stages from synthesis to the end of the global
-  route, 1.4 to 1.8 times run N's stage times).
+  2.0 GHz: 9 h 29 min of stages from synthesis to the GDS, of which
+  3 h 24 min to the end of the global route, 1 h 50 min of detailed
+  route and 4 h 6 min of ECO).
 
 The flow's own timing sets the ICG test enable to 0 where a mode holds it
 at 1, since the timer passes no rising edge through a gate held open that
