@@ -178,16 +178,25 @@ slew figure of the pending list is run K's.
 ========
 
 Run P is the recording run: ``make signoff SIGNOFF_ARGS=--record
-THREADS=8`` from an empty build folder on a machine of the same kind
-(15 cores at 2.0 GHz), started at 14:24 UTC on 2026-12-31 at commit
-``2ac4a69``. Its flow, constraints and RTL are those of run O (commit
-``4b3c32e``), at the same thread count.
+THREADS=8`` from an empty build folder, started at 14:24 UTC on
+2026-12-31 at commit ``2ac4a69``, on a machine of 15 AMD EPYC cores at
+2.45 GHz (run O's had 15 Xeon cores at 2.0 GHz). Its flow, constraints and
+RTL are those of run O (commit ``4b3c32e``), at the same thread count, and
+each stage gave run O's figures. Setup is at SS in func and capture, hold
+at FF in the worst mode.
 
 .. table:: Run P, stage by stage
 
    =============  ========  ===========  ==========  ==========  ==============================
    Stage          Time (s)  Setup WNS    Setup TNS   Hold WNS    Other
    =============  ========  ===========  ==========  ==========  ==============================
-   synthesis      --        --           --          --          running
+   synthesis      201       --           --          --          130,378 cells
+   floorplan      25        --           --          --
+   power grid     118       --           --          --
+   global place   575       --           --          --
+   placement      1,158     -68.4 ps     -8.68 ns    -11.8 ps    134,729 cells, 18,136 um2
+   tree           2,916     -37.5 ps     -2.44 ns    -20.6 ps    before repair in every mode
+   repair_modes   1,032     -28.8 ps     -0.86 ns    +12.8 ps
+   global route   2,606     -15.8 ps     -0.41 ns    -58.5 ps    first -161.3 ps; 0 overflow
    =============  ========  ===========  ==========  ==========  ==============================
 
