@@ -198,5 +198,16 @@ at FF in the worst mode.
    tree           2,916     -37.5 ps     -2.44 ns    -20.6 ps    before repair in every mode
    repair_modes   1,032     -28.8 ps     -0.86 ns    +12.8 ps
    global route   2,606     -15.8 ps     -0.41 ns    -58.5 ps    first -161.3 ps; 0 overflow
+   detailed rt.   3,705     --           --          --          14 threads, 28.8 GB, 0
+                                                                 violations, 0 antenna
+                                                                 violations
    =============  ========  ===========  ==========  ==========  ==============================
+
+The ECO stage started at 18:08 UTC and was stopped at 18:39, in its first
+round, since it and the sign-off after it could not end within the
+working session (run O: 14,740 s of ECO). Run P has therefore renewed no
+recorded figure yet. Its stamps up to the detailed route stand in its
+build folder, so a later ``make signoff SIGNOFF_ARGS=--record THREADS=8``
+on that folder starts again at the ECO; from an empty build folder the
+stages to the detailed route take 12,336 s on this machine.
 

@@ -111,6 +111,10 @@ DRC do not apply before routing.
    2026-12-30  slew-repair (O, ECO)    routed      -19.1      -0.46     -9.6 (FF)    --        0      +622 ECO cells
    2026-12-30  slew-repair (O, final)  routed      -19.1      -0.46     -3.2 (FF)    --        0      0 pins over slew
    2026-12-30  slew-repair (O, sign.)  routed      -19.1      -0.46     -9.1 (FF)    --        0      slew met; CLOCKS, OCC fail
+   2026-12-31  slew-repair (P)         placement   -68.4      -8.68     -11.8 (FF)   --        --     as run O
+   2026-12-31  slew-repair (P)         clock tree  -28.8      -0.86     +12.8 (FF)   --        --     as run O
+   2026-12-31  slew-repair (P)         global rt.  -15.8      -0.41     -58.5 (FF)   0         --     as run O
+   2026-12-31  slew-repair (P)         routed      --         --        --           --        0      stopped at the ECO
    ==========  ======================  ==========  =========  ========  ===========  ========  =====  ======================
 
 The RTL was frozen at commit ``7ab0dba``, and the runs from freeze-placement
@@ -211,10 +215,14 @@ extraction, and the check of its second ECO round (ECO row). ``turn-settings-rou
 shows its detailed route.
 
 The slew-repair rows are run O (``2026-12-30-slew-repair.rst``), the layout
-of the ECO's slew repair from an empty build folder on this machine: its
-stages up to the global route took run N's inputs and gave its figures,
-then the check of its kept ECO round, its final layout and its sign-off
-(section 4 of the record). ``slew-repair-final.png`` shows its final layout.
+of the ECO's slew repair from an empty build folder on a machine of 15 Xeon
+cores: its stages up to the global route took run N's inputs and gave its
+figures, then the check of its kept ECO round, its final layout and its
+sign-off (section 4 of the record). ``slew-repair-final.png`` shows its
+final layout. Run P, the recording run of the same flow from an empty
+build folder on a machine of 15 AMD EPYC cores, gave run O's figures at
+each stage to the detailed route and was stopped in its ECO stage
+(section 5 of the record).
 
 ``signoff.csv`` holds the main figures of the last full sign-off run. It is
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``),

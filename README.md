@@ -31,8 +31,10 @@ empty build folder, meets signal slew in its sign-off, but misses setup by
 (`runs/2026-12-30-slew-repair.rst`, section 4). Its sign-off's clocks, ir
 and record items had not reported when its build folder was lost, so the
 recorded figures (`runs/signoff.csv`) still come from run K. Run P, the
-same flow from an empty build folder, is the recording run that renews
-them (section 5 of the same record). Unless a row names run O,
+same flow from an empty build folder as the recording run, gave run O's
+figures at each stage to the detailed route (0 violations) and was stopped
+in its ECO stage, so it has renewed nothing yet (section 5 of the same
+record). Unless a row names run O,
 the layout figures below come from run K of
 `runs/2026-12-28-repaired-layout.rst`, the first layout of the repaired RTL
 (`runs/2026-12-28-rtl-repairs.rst`: doorbells loaded in the handshake
